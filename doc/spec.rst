@@ -16,7 +16,7 @@ controller front end. The ports and registers are specified in the document
 *Burgasa-BISE interface*, and this document does not repeat its rules.
 
 The block is one flat level. Its top module is ``bise``, built in ASAP7 for
-800 MHz with about 60,000 placed cells and nine SRAM macros. Its one sizing
+800 MHz with about 52,000 placed cells and nine SRAM macros. Its one sizing
 parameter is ``CT_DEPTH``, the number of conflict-table entries (32 planned,
 16 to 48 allowed).
 
@@ -49,8 +49,8 @@ Targets
      - one BISnp per core cycle, one logged writeback every two core cycles,
        one drained line per clk_mem cycle
    * - cells
-     - about 60,000 placed (first estimate 50,000, corrected from the
-       first synthesis), SLVT at most 28% of cells
+     - about 52,000 placed before the clock tree, taps not counted (first
+       estimate 50,000), SLVT at most 28% of cells
    * - floorplan
      - L-shaped outline, 53% starting utilization, signals on M1 to M7
    * - static IR drop
@@ -190,9 +190,10 @@ Tracker
 
 The BITag is ``{generation[9:0], index[5:0]}``. The index is the tracker
 entry, and each entry has its own generation, which advances at every
-allocation. The pending line address is in the fakeregfile_64x64, and the
-valid bit, the 16-bit host vector and the generation of each entry are flops,
-so that a BIRsp is checked in its own cycle.
+allocation. The tracker has CT_DEPTH entries. The pending line address is in
+the fakeregfile_64x64, and the valid bit, the 16-bit host vector and the
+generation of each entry are flops, so that a BIRsp is checked in its own
+cycle.
 
 A BIRspI with a valid index, the entry's generation and a set host bit clears
 that bit, and the line retires when its vector is empty. Every other BIRsp is
@@ -603,9 +604,10 @@ about 16 cycles to reply before the rate drops.
 Size
 ~~~~
 
-Each entry costs about 230 cells in synthesis (46 flops, the compare, its
-clock gate and its share of the free and retire logic), so the range 16 to
-48 moves the block by about 7,300 cells:
+Each step of CT_DEPTH adds a conflict-table entry (46 flops, the compare,
+its clock gate and its share of the free and retire logic) and a tracker
+entry (27 to 28 flops, the BIRsp compare and a clock gate), about 420 cells
+in synthesis, so the range 16 to 48 moves the block by about 13,500 cells:
 
 .. list-table::
    :header-rows: 1
@@ -614,23 +616,22 @@ clock gate and its share of the free and retire logic), so the range 16 to
      - synthesized cells
      - registers
    * - 16
-     - 44,284
-     - 13,214
+     - 37,494
+     - 11,741
    * - 32
-     - 48,100
-     - 14,316
+     - 44,139
+     - 13,328
    * - 48
-     - 51,587
-     - 15,418
+     - 51,047
+     - 14,947
 
 Placement adds the scan muxes of the flops with an asynchronous reset, the
-port buffers and the repair buffers, about 9,500 cells at CT_DEPTH 32, and the
+port buffers and the repair buffers, about 7,500 cells at CT_DEPTH 32, and the
 clock tree and the hold buffers at the SRAM inputs come on top. CT_DEPTH 16
-would come nearest the first estimate of 50,000 placed cells, but it cannot
-sustain one BISnp per cycle at the testbench's latencies, which is a locked
-goal. We therefore keep CT_DEPTH at 32 and correct the planned size to about
-60,000 placed cells before the clock tree. The measured counts of each run
-are in runs/.
+cannot sustain one BISnp per cycle at the testbench's latencies, which is a
+locked goal, so CT_DEPTH stays at 32, and the planned size is about 52,000
+placed cells before the clock tree, taps not counted. The measured counts of
+each run are in runs/.
 
 Hold queue
 ~~~~~~~~~~
@@ -655,8 +656,12 @@ Tracker and generation
 
 A tracker entry is freed when its line retires, and a conflict-table entry is
 freed then or later, so the tracker never holds more lines than the table.
-With CT_DEPTH at most 48, the 64 entries never stall the walker. 64 is also
-the depth of the fakeregfile_64x64 and the reach of a 6-bit index.
+The tracker therefore has CT_DEPTH entries, the lowest idle one is allocated,
+and it never stalls the walker while the table has room. The BITag keeps a
+6-bit index for every CT_DEPTH, and a BIRsp whose index is CT_DEPTH or more
+matches no entry and sets BIRSP_ERR. The fakeregfile_64x64 is the smallest
+register file of the kit with room for 48 addresses, so at CT_DEPTH 32 its
+rows 32 to 63 are never written or read.
 
 The generation takes the 10 bits that the 16-bit BITag leaves. A stale BIRsp
 is taken for a current one only if its entry has been allocated a multiple of
