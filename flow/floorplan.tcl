@@ -27,12 +27,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set target_core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
 
 # OUTLINE
-# The south arm is as tall as a bank column with its rows above and below. The notch keeps the shape of the
-# first outline, and the width then gives the core area.
 set site_width 0.054
 set row_height 0.27
 set margin $core_margin
@@ -40,14 +37,11 @@ set data_banks [macros_of fakeram_256x128 4]
 set side_banks [macros_of fakeram_256x64 2]
 set bank_height [microns [[[lindex $data_banks 0] getMaster] getHeight]]
 set bank_width [microns [[[lindex $data_banks 0] getMaster] getWidth]]
-set south_height [snap_up [expr {$bank_height + $rows_above_banks + $rows_below_banks + 2 * $margin}] $row_height]
-set notch_height [snap_up [expr {$notch_height_share * $south_height}] $row_height]
-set die_height [expr {$south_height + $notch_height}]
-set die_width [expr {($target_core_area + 2 * $margin * ($die_height - 2 * $margin))
-                     / ($die_height - 2 * $margin - $notch_width_share * $notch_height)}]
-set die_width [snap_up $die_width $site_width]
-set notch_width [snap_up [expr {$notch_width_share * $die_width}] $site_width]
+set south_height [expr {$die_height - $notch_height}]
 set notch_x [expr {$die_width - $notch_width}]
+if {$bank_height + $rows_above_banks + $rows_below_banks + 2 * $margin > $south_height + 1e-6} {
+  error "the south arm of $south_height um is too low for a bank column with its rows"
+}
 
 set core_east [expr {$die_width - $margin}]
 set core_top [expr {$die_height - $margin}]

@@ -28,10 +28,14 @@ set tap_distance 25                    ;# a tap every 50 um in a row, offset 25 
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_SL}
 
 # FLOORPLAN
-set core_utilization 0.53              ;# cells and macros of the synthesized netlist over the core
+# The outline was derived once from the synthesized netlist at a starting utilization of 53 %, and is fixed
+# from then on, since chip integration plans with it and with the pins.
+set die_width 190.350
+set die_height 173.340
+set notch_width 90.180                 ;# the north-east notch that holds the link layer
+set notch_height 51.030
 set core_margin 1.08                   ;# die edge to core, four rows
-set notch_width_share [expr {90.0 / 190.0}]
-set notch_height_share [expr {50.0 / 120.0}]
+set core_utilization 0.53              ;# at most, cells and macros of the synthesized netlist over the core
 set rows_above_banks 18.0              ;# RwD ingress and encoders
 set rows_below_banks 18.0              ;# drain decoders and output registers
 set pin_channel 12.0                   ;# between facing bank pin edges

@@ -50,14 +50,25 @@ if {!$is_l} {
 }
 set width [expr {$east - $west}]
 set height [expr {$north - $south}]
-set notch_width [expr {$east - $notch_x}]
-set notch_height [expr {$north - $south_height}]
+set drawn_notch_width [expr {$east - $notch_x}]
+set drawn_notch_height [expr {$north - $south_height}]
 set m $core_margin
-set core_area [expr {($width - 2 * $m) * ($height - 2 * $m) - $notch_width * $notch_height}]
-verdict [near [expr {$notch_height / $south_height}] $notch_height_share 0.01] notch_height \
-  [format "%.3f um of a %.3f um south arm" $notch_height $south_height]
-verdict [near [expr {$notch_width / $width}] $notch_width_share 0.01] notch_width \
-  [format "%.3f um of %.3f um" $notch_width $width]
+set core_area [expr {($width - 2 * $m) * ($height - 2 * $m) - $drawn_notch_width * $drawn_notch_height}]
+verdict [expr {[near $west 0 0.0005] && [near $south 0 0.0005] && [near $width $die_width 0.0005]
+               && [near $height $die_height 0.0005]}] outline_size \
+  [format "%.3f x %.3f um (stated %.3f x %.3f um)" $width $height $die_width $die_height]
+verdict [expr {[near $drawn_notch_width $notch_width 0.0005] && [near $drawn_notch_height $notch_height 0.0005]}] \
+  notch_size [format "%.3f x %.3f um (stated %.3f x %.3f um)" $drawn_notch_width $drawn_notch_height \
+  $notch_width $notch_height]
+set core_x0 $east
+set core_y0 $north
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set core_x0 [expr {min($core_x0, [microns [$box xMin]])}]
+  set core_y0 [expr {min($core_y0, [microns [$box yMin]])}]
+}
+verdict [expr {[near $core_x0 $core_margin 0.0005] && [near $core_y0 $core_margin 0.0005]}] core_margin \
+  [format "rows start at %.3f, %.3f um (stated margin %.3f um)" $core_x0 $core_y0 $core_margin]
 
 # UTILIZATION
 set cell_area 0.0
@@ -79,8 +90,8 @@ if {$starting eq "NULL"} {
   verdict 0 starting_utilization "the database does not record the synthesized cell area"
 } else {
   set starting_utilization [expr {([$starting getValue] + $macro_area) / $core_area}]
-  verdict [near $starting_utilization $core_utilization 0.005] starting_utilization \
-    [format "%.1f %% (target %.1f %%)" [expr {100 * $starting_utilization}] [expr {100 * $core_utilization}]]
+  verdict [expr {$starting_utilization <= $core_utilization + 0.0005}] starting_utilization \
+    [format "%.1f %% (at most %.1f %%)" [expr {100 * $starting_utilization}] [expr {100 * $core_utilization}]]
 }
 set placed_utilization [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
 verdict [expr {$placed_utilization <= $place_utilization_limit}] placed_utilization \
