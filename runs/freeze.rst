@@ -1,7 +1,8 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 146301c, the last commit that changed rtl/.
+The RTL was frozen at commit 146301c, the last commit that changed rtl/
+before the layout work.
 From here on an RTL change needs a reason from a report, a review or a
 failing test, named in its commit message and recorded here.
 
@@ -17,30 +18,85 @@ What the frozen RTL had passed when it was frozen:
 Outline
 -------
 
-The 53 % starting utilization over the first synthesized area gave this
-outline, drawn as a rectilinear DIEAREA (database units of 1 nm, origin at
-the south-west corner):
+The first outline followed the synthesized area on every run. After the
+tracker change below it was derived once more, at 53 % starting utilization
+over the netlist of commit 8852f10, and written into flow/settings.tcl as
+stated numbers (commit 38ea49d). The floorplan check fails when a run's
+outline, notch or core margin differs from them. The outline is drawn as a
+rectilinear DIEAREA (database units of 1 nm, origin at the south-west
+corner):
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - value
+     - first outline (commit 146301c)
+     - stated outline (commit 38ea49d)
    * - bounding box
      - 201.906 x 173.340 um
+     - 190.350 x 173.340 um (32,996 um2)
    * - notch (north-east, for the link layer)
      - 95.688 x 51.030 um
+     - 90.180 x 51.030 um
    * - south arm
      - 201.906 x 122.310 um
+     - 190.350 x 122.310 um
    * - north arm
      - 106.218 x 51.030 um
+     - 100.170 x 51.030 um
    * - die outline vertices (um)
      - (0, 0), (201.906, 0), (201.906, 122.310), (106.218, 122.310),
        (106.218, 173.340), (0, 173.340)
+     - (0, 0), (190.350, 0), (190.350, 122.310), (100.170, 122.310),
+       (100.170, 173.340), (0, 173.340)
+   * - core margin
+     - 1.08 um
+     - 1.08 um
    * - core area of the L
      - 29,310 um2
+     - 27,612 um2
+   * - starting utilization
+     - 53.0 %
+     - 53.0 % (floorplan of the build of commit 38ea49d)
 
-The outline can now join the specification's limits. The flow computes it
-from the synthesized area in flow/floorplan.tcl, so a change of the netlist
-area moves it; a frozen outline would be written into the flow's settings at
-that point.
+The specification's outline goal (die area at most 35,000 um2, the bounding
+box of the first outline) holds for the stated outline.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 8852f10
+     - the tracker's entry flops sized by CT_DEPTH (32) instead of 64
+     - a tracker entry is freed no later than its conflict-table line and
+       the lowest idle entry is allocated, so entries 32 to 63 were never
+       used; the mutants that survived there showed it
+
+Synthesis at CT_DEPTH 32, before and after the tracker change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 26e1891 (before)
+     - commit 8852f10 (after)
+   * - cells
+     - 50,349
+     - 44,139
+   * - registers
+     - 14,389
+     - 13,328
+   * - cell and macro area
+     - 15,346.8 um2
+     - 14,445.1 um2
+
+After the change the bench's twelve runs pass with one BISnp per cycle, the
+synthesized netlist is equivalent to the RTL, coverage is 100 % of lines and
+99.4 % of branches, and mutants are caught at 28 of 30 (all) and 20 of 20
+(control), from sign-off runs with --only design, bench, coverage and
+mutants on commit 8852f10.
