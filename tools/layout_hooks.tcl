@@ -7,8 +7,8 @@ proc keep_trunk_layers {nets layers} {
   set_net_routing -layers $layers [lmap name $nets { get_nets $name }]
 }
 
-# Setup and hold on extracted wires, with the changed nets routed again, undoing rounds that lose.
-proc repair_routed {setup_margin hold_margin} {
+# Setup, hold, slew and load on extracted wires, with the changed nets routed again, undoing rounds that lose.
+proc repair_routed {setup_margin hold_margin drc_report} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $::rc_rules]
+    -extract_args [list -ext_model_file $::rc_rules] -route_args [list -output_drc $drc_report]
 }
