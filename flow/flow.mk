@@ -23,8 +23,8 @@ define pnr_stage
 $(PNR_RUN) $(1) > $(2) 2>&1 || { rm -f $@; tail -30 $(2); exit 1; }
 endef
 
-.PHONY: floorplan pdn place place-picture check-floorplan repair cts shift-hold global-route route gds route-picture \
-    clock-report shift-report signoff
+.PHONY: floorplan pdn place place-picture check-floorplan repair cts shift-hold global-route route eco gds \
+    route-picture clock-report shift-report route-markers signoff
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -35,6 +35,7 @@ cts: $(PNR_DIR)/5_cts.odb
 shift-hold: $(PNR_DIR)/5_shift.odb
 global-route: $(PNR_DIR)/6_grt.odb
 route: $(PNR_DIR)/7_route.odb
+eco: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/reports/eco_summary.txt
 gds: $(PNR_DIR)/$(TOP).gds
 route-picture: $(PNR_DIR)/bise_route.jpg
 clock-report: $(PNR_DIR)/reports/clock_slow.txt $(PNR_DIR)/reports/clock_fast.txt
@@ -66,8 +67,8 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/place.sha256 $(PNR_DIR)/2_pdn.odb
 $(PNR_DIR)/bise_place.jpg: $(PNR_DIR)/3_place.odb flow/picture.tcl
 	$(call picture,$(PNR_DIR)/3_place.def)
 
-$(PNR_DIR)/bise_route.jpg: $(PNR_DIR)/7_route.odb flow/picture.tcl
-	$(call picture,$(PNR_DIR)/7_route.def)
+$(PNR_DIR)/bise_route.jpg: $(PNR_DIR)/8_eco.odb flow/picture.tcl
+	$(call picture,$(PNR_DIR)/8_eco.def)
 
 # PLACEMENT REPAIR
 $(PNR_DIR)/repair.sha256: $(PNR_DIR)/place.sha256 FORCE
@@ -118,24 +119,48 @@ $(PNR_DIR)/7_route.odb: $(PNR_DIR)/route.sha256 $(PNR_DIR)/6_grt.odb
 	$(call pnr_stage,flow/route.tcl,$(PNR_DIR)/route.log)
 	cat $(PNR_DIR)/reports/route_summary.txt
 
+# ECO
+# Setup, hold, slew and load are repaired on extracted wires in the flow's session. Timing after it is then
+# reported one mode and corner a session, as sign-off times it.
+ECO_MODES ?= func shift
+ECO_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) ECO_DB=$(PNR_DIR)/8_eco.odb
+
+$(PNR_DIR)/eco.sha256: $(PNR_DIR)/route.sha256 FORCE
+	$(call content_stamp,$< $(PNR_COMMON) flow/eco.tcl flow/trunks.tcl,$(PNR_EXE))
+
+$(PNR_DIR)/8_eco.odb: $(PNR_DIR)/eco.sha256 $(PNR_DIR)/7_route.odb
+	$(call pnr_stage,flow/eco.tcl,$(PNR_DIR)/eco.log)
+
+$(PNR_DIR)/reports/eco_summary.txt: $(PNR_DIR)/8_eco.odb flow/eco_timing.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+	echo "# ps after the ECO on extracted wires: mode corner setup hold output_setup output_hold setup_tns hold_tns" > $@.new
+	for mode in $(ECO_MODES); do \
+	  for corner in slow fast; do \
+	    $(ECO_TIMING) ECO_CORNER=$$corner ECO_MODE=$$mode ECO_SDC=constraints/bise_$$mode.sdc ECO_SUMMARY=$@.new \
+	    ECO_REPORT=$(PNR_DIR)/reports/eco_$${mode}_$$corner.txt $(PNR_EXE) -no_init -exit flow/eco_timing.tcl \
+	    > $(PNR_DIR)/eco_$${mode}_$$corner.log 2>&1 || { mv -f $@.new $@.failed; tail -5 $(PNR_DIR)/eco_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	mv -f $@.new $@
+	cat $@
+
 # GDS
-# The routed DEF is streamed with the cells' own layouts. The SRAM models have no layout in the kit, so their
-# cells stay empty.
+# The DEF after the ECO is streamed with the cells' own layouts. The SRAM models have no layout in the kit, so
+# their cells stay empty.
 GDS_EXE ?= klayout
 GDS_CELLS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
     $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-$(PNR_DIR)/$(TOP).gds: $(PNR_DIR)/7_route.odb flow/stream_gds.py
-	$(GDS_EXE) -zz -rd def_file=$(PNR_DIR)/7_route.def -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(PNR_DIR)/$(TOP).gds: $(PNR_DIR)/8_eco.odb flow/stream_gds.py
+	$(GDS_EXE) -zz -rd def_file=$(PNR_DIR)/8_eco.def -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lef_files="$(GDS_LEFS)" -rd cell_gds_files="$(GDS_CELLS)" -rd allow_empty='fake.*' \
 	    -r flow/stream_gds.py > $(PNR_DIR)/gds.log 2>&1 || { rm -f $@; tail $(PNR_DIR)/gds.log; exit 1; }
 	tail -1 $(PNR_DIR)/gds.log
 
 # CLOCK REPORT
 # Insertion, skew and crossing-pair arrival on the routed layout, one corner a session, with extracted wires.
-$(PNR_DIR)/reports/clock_%.txt: $(PNR_DIR)/7_route.odb scripts/clock_report.tcl flow/settings.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) CLOCK_DB=$(PNR_DIR)/7_route.odb CLOCK_CORNER=$* \
+$(PNR_DIR)/reports/clock_%.txt: $(PNR_DIR)/8_eco.odb scripts/clock_report.tcl flow/settings.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) CLOCK_DB=$(PNR_DIR)/8_eco.odb CLOCK_CORNER=$* \
 	    CLOCK_SDC=constraints/bise_func.sdc CLOCK_PARASITICS=extract CLOCK_REPORT=$@.new \
 	    $(PNR_EXE) -no_init -exit scripts/clock_report.tcl > $(PNR_DIR)/clock_$*.log 2>&1 \
 	    || { mv -f $@.new $@.failed; tail -5 $(PNR_DIR)/clock_$*.log; exit 1; }
@@ -144,20 +169,27 @@ $(PNR_DIR)/reports/clock_%.txt: $(PNR_DIR)/7_route.odb scripts/clock_report.tcl 
 # SHIFT-MODE HOLD REPORT
 # Inputs under the shift margin on the routed layout, one corner a session, with extracted wires. A miss
 # fails the target.
-$(PNR_DIR)/reports/shift_routed_%.txt: $(PNR_DIR)/7_route.odb flow/shift_ports.tcl flow/settings.tcl $(SHIFT_SDC)
+$(PNR_DIR)/reports/shift_routed_%.txt: $(PNR_DIR)/8_eco.odb flow/shift_ports.tcl flow/settings.tcl $(SHIFT_SDC)
 	$(SHIFT_PORTS) SHIFT_DB=$< SHIFT_CORNER=$* SHIFT_PARASITICS=extract SHIFT_REPORT=$@.new \
 	    $(PNR_EXE) -no_init -exit flow/shift_ports.tcl > $(PNR_DIR)/shift_routed_$*.log 2>&1 \
 	    || { mv -f $@.new $@.failed; tail -5 $(PNR_DIR)/shift_routed_$*.log; exit 1; }
 	tail -1 $@.new
 	if grep -q "^# 0 inputs miss" $@.new; then mv -f $@.new $@; else mv -f $@.new $@.failed; exit 1; fi
 
+# ROUTER MARKERS
+# The router marks every port on the notch edges (tools/README.rst), and any other marker fails.
+route-markers: $(PNR_DIR)/8_eco.odb
+	$(PYTHON) scripts/route_markers.py --def $(PNR_DIR)/8_eco.def \
+	    --markers $(PNR_DIR)/reports/route_drc.rpt $(PNR_DIR)/reports/eco_drc.rpt --report $(PNR_DIR)/reports/route_markers.txt
+
 # SIGN-OFF
 # Everything is built to GDS, then the sign-off command and the project's own checks run. Their failures are
-# the next work.
+# the next work. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/bise_route.jpg
-	status=0; signoff run signoff/$(TOP).toml || status=1; \
-	$(MAKE) clock-report check-floorplan || status=1; \
-	$(MAKE) dft-checks DFT_DB=$(PNR_DIR)/7_route.odb || status=1; exit $$status
+	status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) clock-report shift-report check-floorplan route-markers || status=1; \
+	$(MAKE) dft-checks DFT_DB=$(PNR_DIR)/8_eco.odb || status=1; exit $$status
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(PNR_DIR)/3_place.odb

@@ -12,15 +12,6 @@ set_propagated_clock [all_clocks]
 global_route
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# REPAIR ON EXTRACTED WIRES
-# Hold into the SRAM inputs reads up to 40 ps worse on extracted wires than on the estimates, so timing is
-# repaired once more after the route where the router offers a way to do it.
-if {[info commands repair_routed] ne ""} {
-  repair_routed $setup_margin $hold_margin
-} else {
-  puts "no repair after detailed routing: timing stands as routed"
-}
-
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so this is expected to find nothing.
 check_antennas -report_file $reports/antennas.txt
@@ -30,22 +21,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Extraction drops the router's patches, so the database is written ahead of it.
-free_port_names
-write_db $results/7_route.odb
-write_def $results/7_route.def
+save_stage 7_route
 write_verilog $results/bise_route.v
 
-# ROUTED TIMING
-extract_parasitics -ext_model_file $rc_rules
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/route_setup.txt
-report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $reports/route_hold.txt
-set handle [open $reports/route_summary.txt w]
-foreach corner {slow fast} {
-  foreach side {max min} {
-    puts $handle [format "%-5s %-4s worst slack %9.3f  tns %10.3f" $corner $side \
-      [worst_slack -$side -corner $corner] [total_negative_slack -$side -corner $corner]]
-  }
-}
-close $handle
-report_design_area >> $reports/route_summary.txt
+# ROUTE SUMMARY
+# Timing on the routed wires is reported after the ECO, which extracts them.
+report_design_area > $reports/route_summary.txt

@@ -30,7 +30,7 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 # BUILT FILES
 [files]
 synth = "build/syn/bise.v"
-def = "build/pnr/7_route.def"
+def = "build/pnr/8_eco.def"
 gds = "build/pnr/bise.gds"
 
 # SCAN

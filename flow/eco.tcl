@@ -1,0 +1,35 @@
+set corners {slow fast}
+set ::env(PNR_DB) $::env(PNR_DIR)/7_route.odb
+source [file join [file dirname [info script]] setup.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source [file join [file dirname [info script]] trunks.tcl]
+set ::clock_tree_built 1
+
+# PORT BUDGETS
+# The constraints are read again on extracted wires, so that port budgets count from the mean clock arrival
+# of the routed tree. Read before any extraction, they gave the paths from the inputs 10 ps of setup slack
+# that the routed layout does not have.
+extract_parasitics -for_timing -ext_model_file $rc_rules
+read_constraints
+set_propagated_clock [all_clocks]
+
+# FILLERS OUT
+# New and resized cells need the free sites that the fillers hold.
+remove_fillers
+
+# REPAIR ON EXTRACTED WIRES
+# Hold into the SRAM inputs reads up to 40 ps worse on extracted wires than on the estimates, so setup, hold,
+# slew and load are repaired once more on the routed database, and the changed nets are routed again.
+if {[info commands repair_routed] ne ""} {
+  repair_routed $setup_margin $hold_margin $reports/eco_drc.rpt
+} else {
+  puts "no repair on extracted wires: timing stands as routed"
+}
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage 8_eco
+write_verilog $results/bise_eco.v
