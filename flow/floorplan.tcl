@@ -149,80 +149,21 @@ $corner setSoft
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
 # PINS
-set placed_pins [dict create]
-proc pins_matching {patterns} {
-  set found {}
-  foreach bterm [$::block getBTerms] {
-    set name [$bterm getName]
-    if {[[$bterm getNet] getSigType] in {POWER GROUND} || [dict exists $::placed_pins $name]} continue
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} { lappend found $name; break }
-    }
-  }
-  lsort -dictionary $found
+# Each pin goes where the stated pin table puts it. make pin-plan writes the table from the edge groups of
+# the settings (flow/pin_plan.tcl), once, so that chip integration keeps the same pins from run to run.
+if {[info exists ::env(PIN_PLAN)]} {
+  source [file join [file dirname [info script]] pin_plan.tcl]
 }
-
-# Spreads each group of pins evenly over its share of an edge, alternating between the layers and moving
-# each pin to the nearest free track. The edge runs from start to end along the axis, at the fixed
-# coordinate across it, and pins reach inward (+1 or -1) from there.
-proc place_edge_pins {groups shares axis fixed start end layers inward} {
-  set pin_length 0.192
-  set taken [dict create]
-  set group_pins {}
-  foreach group $groups {
-    set pins [pins_matching $group]
-    foreach pin $pins { dict set ::placed_pins $pin 1 }
-    lappend group_pins $pins
+set handle [open $pin_table]
+foreach line [split [read $handle] \n] {
+  if {$line eq {} || [string index $line 0] eq "#"} continue
+  lassign [split $line ,] pin edge layer x y width height
+  if {[$block findBTerm $pin] eq "NULL"} {
+    error "the pin table names $pin, which the netlist does not have"
   }
-  if {$shares eq {}} {
-    set total 0
-    foreach pins $group_pins { incr total [llength $pins] }
-    set shares {0.0}
-    set sum 0
-    foreach pins $group_pins {
-      incr sum [llength $pins]
-      lappend shares [expr {double($sum) / $total}]
-    }
-  }
-  set span [expr {$end - $start}]
-  foreach pins $group_pins lower [lrange $shares 0 end-1] upper [lrange $shares 1 end] {
-    set count [llength $pins]
-    if {$count == 0} continue
-    set low [expr {$start + $lower * $span}]
-    set step [expr {($upper - $lower) * $span / $count}]
-    set index 0
-    foreach pin $pins {
-      set layer [lindex $layers [expr {$index % [llength $layers]}]]
-      set tech_layer [[ord::get_db_tech] findLayer $layer]
-      set grid [$::block findTrackGrid $tech_layer]
-      set tracks [expr {$axis eq "x" ? [$grid getGridY] : [$grid getGridX]}]
-      set origin [lindex $tracks 0]
-      set pitch [expr {[lindex $tracks 1] - $origin}]
-      set wanted [expr {round((($low + ($index + 0.5) * $step) * $::dbu - $origin) / double($pitch))}]
-      for {set offset 0} {$offset < 1000} {incr offset} {
-        set track [expr {$wanted + ($offset % 2 ? -1 : 1) * (($offset + 1) / 2)}]
-        if {![dict exists $taken $layer,$track]} break
-      }
-      dict set taken $layer,$track 1
-      set along [microns [expr {$origin + $track * $pitch}]]
-      set across [expr {$fixed + $inward * $pin_length / 2}]
-      set width [microns [$tech_layer getWidth]]
-      if {$axis eq "x"} {
-        place_pin -pin_name $pin -layer $layer -location [list $across $along] -pin_size [list $pin_length $width]
-      } else {
-        place_pin -pin_name $pin -layer $layer -location [list $along $across] -pin_size [list $width $pin_length]
-      }
-      incr index
-    }
-  }
+  place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $width $height]
 }
-
-place_edge_pins $west_pins $west_pin_split x 0 $margin [expr {$die_height - $margin}] $pin_layers_horizontal 1
-place_edge_pins $notch_west_pins {} x $notch_x [expr {$south_height + $pin_corner_gap}] [expr {$die_height - $margin}] \
-  $pin_layers_horizontal -1
-place_edge_pins $notch_south_pins {} y $south_height [expr {$notch_x + $pin_corner_gap}] [expr {$die_width - $margin}] \
-  $pin_layers_vertical -1
-place_edge_pins $south_pins {} y 0 $margin [expr {$south_pin_share * $die_width}] $pin_layers_vertical 1
+close $handle
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

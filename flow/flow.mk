@@ -23,7 +23,7 @@ define pnr_stage
 $(PNR_RUN) $(1) > $(2) 2>&1 || { rm -f $@; tail -30 $(2); exit 1; }
 endef
 
-.PHONY: floorplan pdn place place-picture check-floorplan repair cts shift-hold global-route route eco gds \
+.PHONY: pin-plan floorplan pdn place place-picture check-floorplan repair cts shift-hold global-route route eco gds \
     route-picture clock-report shift-report route-markers signoff
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -43,11 +43,21 @@ shift-report: $(PNR_DIR)/reports/shift_routed_slow.txt $(PNR_DIR)/reports/shift_
 
 # FLOORPLAN
 $(PNR_DIR)/floorplan.sha256: $(PNR_NETLIST) FORCE
-	$(call content_stamp,$(PNR_NETLIST) $(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl,$(shell $(PNR_EXE) -version) $(PLATFORM_DIR))
+	$(call content_stamp,$(PNR_NETLIST) $(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.csv,$(shell $(PNR_EXE) -version) $(PLATFORM_DIR))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha256
 	$(call pnr_stage,flow/floorplan.tcl,$(PNR_DIR)/floorplan.log)
 	cat $(PNR_DIR)/reports/floorplan.txt $(PNR_DIR)/reports/scan_swap.txt
+
+# PIN TABLE
+# Written once from the edge groups of the settings on the stated outline, then committed; the floorplan
+# places every pin from it.
+pin-plan: $(PNR_NETLIST)
+	mkdir -p $(BUILD)/pin_plan
+	PIN_PLAN=1 PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(BUILD)/pin_plan PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+	    PNR_THREADS=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -no_init -exit flow/floorplan.tcl \
+	    > $(BUILD)/pin_plan/floorplan.log 2>&1 || { tail -20 $(BUILD)/pin_plan/floorplan.log; exit 1; }
+	grep "^pin plan:" $(BUILD)/pin_plan/floorplan.log
 
 # POWER GRID
 $(PNR_DIR)/pdn.sha256: $(PNR_DIR)/floorplan.sha256 FORCE

@@ -72,6 +72,7 @@ set notch_south_pins {{m2s_rwd_*}}
 set south_pins {{drain_clk} {drain_*}}
 set south_pin_share 0.5                ;# drain pins take the western half
 set pin_corner_gap 2.0                 ;# no pins next to the notch's inner corner
+set pin_table [file join [file dirname [info script]] pins.csv]   ;# stated pin positions, from make pin-plan
 
 # POWER GRID
 # Straps as {layer width spacing pitch offset}. M5 and M7 are vertical, M6 and M8 horizontal, and the M9

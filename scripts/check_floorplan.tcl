@@ -226,6 +226,50 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {$wrong eq {}}] pin_sides "[dict get $counts] [lrange $wrong 0 5]"
 
+# PIN TABLE
+# Every pin has the edge, layer, centre and size that the stated pin table gives, so that the edges and the
+# order along them are those that chip integration was given.
+set stated [dict create]
+set order {}
+set handle [open $pin_table]
+foreach line [split [read $handle] \n] {
+  if {$line eq {} || [string index $line 0] eq "#"} continue
+  set fields [split $line ,]
+  if {[llength $fields] != 7} { error "pin table line not read: $line" }
+  dict set stated [lindex $fields 0] [lrange $fields 1 end]
+  dict lappend order [lindex $fields 1] [lindex $fields 0]
+}
+close $handle
+set moved {}
+set drawn [dict create]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  lassign [list [microns [$shape xMin]] [microns [$shape yMin]] [microns [$shape xMax]] [microns [$shape yMax]]] x0 y0 x1 y1
+  lassign [port_edge $bterm] edge position
+  dict lappend drawn $edge [list $position $name]
+  if {![dict exists $stated $name]} {
+    lappend moved "$name is not in the table"
+    continue
+  }
+  lassign [dict get $stated $name] stated_edge layer x y width height
+  if {$edge ne $stated_edge || [[$shape getTechLayer] getName] ne $layer
+      || ![near [expr {($x0 + $x1) / 2}] $x 0.0005] || ![near [expr {($y0 + $y1) / 2}] $y 0.0005]
+      || ![near [expr {$x1 - $x0}] $width 0.0005] || ![near [expr {$y1 - $y0}] $height 0.0005]} {
+    lappend moved [format "%s on %s %s at %.4f %.4f, stated %s %s at %s %s" $name $edge \
+                     [[$shape getTechLayer] getName] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] \
+                     $stated_edge $layer $x $y]
+  }
+  dict unset stated $name
+}
+foreach name [dict keys $stated] { lappend moved "$name is in the table but not in the design" }
+dict for {edge pins} $drawn {
+  set along [lmap pin [lsort -real -index 0 $pins] { lindex $pin 1 }]
+  if {![dict exists $order $edge] || $along ne [dict get $order $edge]} { lappend moved "pin order on $edge differs" }
+}
+verdict [expr {$moved eq {}}] pin_table "[llength [$block getBTerms]] ports against $pin_table [lrange $moved 0 4]"
+
 # SCAN CHAINS
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
