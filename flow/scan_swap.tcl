@@ -71,9 +71,7 @@ foreach inst [$block getInsts] {
     set data_pin [$inst findITerm D]
     set data [$data_pin getNet]
     set muxed_data [new_net ${name}_scan_d]
-    # Timing repair once remapped such a mux to an AO21 as if scan_en were a constant, which broke its chain.
     set mux [odb::dbInst_create $block [find_master AO22x1_ASAP7_75t_$flavour] ${name}_scan_mux]
-    $mux setDoNotTouch 1
     $data_pin disconnect
     $data_pin connect $muxed_data
     [$mux findITerm A1] connect $scan_enable
