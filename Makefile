@@ -19,6 +19,7 @@ all: synth
 
 include tools/tools.mk
 include $(wildcard flow/flow.mk)
+include $(wildcard flow/handoff.mk)
 
 synth: $(SYN_NETLIST)
 
