@@ -70,6 +70,7 @@
       "tb/bise_tb_snoop.sv",
       "tb/bise_tb_drain.sv",
       "tb/bise_tb_mgmt.sv",
+      "tb/bise_tb_banks.sv",
       "tb/bise_tb.sv"
     ],
     "inc": [],
