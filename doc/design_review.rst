@@ -33,7 +33,8 @@ First review
      - S
      - BIConflict has its own channel and credit, is never matched or held,
        and is answered from a queue of its own.
-     - message model; test=conflict (BIConflict under a full hold queue)
+     - message model; test=full (BIConflict under a full hold queue);
+       test=review_cases (BIConflict for a line that waits for the host)
    * - R2
      - The snoop-filter read for A goes out before A's entry is written. A
        request to A misses just after it, the home agent adds its host, no
@@ -43,7 +44,7 @@ First review
        requests to A between match and ha_req, the snoop filter's answer
        reflects every ha_req accepted before the read, and an empty vector
        frees the entry.
-     - pipeline model; test=requests (a request in each cycle around the
+     - pipeline model; test=walk_race (requests at each offset around the
        read)
    * - R3
      - The drain and register ports run on divided clocks that never reach
@@ -52,8 +53,8 @@ First review
      - S
      - clk_mem and clk_reg are forwarded as drain_clk and reg_clk, and both
        ports are timed against them.
-     - sign-off timing of drain and reg ports; test=clocks (transfers after
-       every reset)
+     - sign-off timing of drain and reg ports; test=clock_ratio (transfers
+       after every reset)
    * - R4
      - With the clock pin at the south end of the west edge and the root at
        the inner corner, trunk alone uses up the 420 ps of clk_mem, and the
@@ -72,7 +73,7 @@ First review
      - A release takes a slot by holding m2s_req_ready low for one input
        cycle, and inputs and releases alternate. The latency rule has no
        exception.
-     - test=requests (latency of every miss under release traffic)
+     - test=release (latency of misses under release traffic)
    * - R6
      - A divided clock from a register output rises after the core registers
        in simulation, so the drain captures the next read data, and RTL and
@@ -81,14 +82,15 @@ First review
      - Each divider is a clock gate on the root clock with an enable counter
        on clk_core, the generated clocks use -edges, the read cycle ends on
        a clk_mem edge, and scan_mode bypasses the division.
-     - test=clocks (bursts across both ratios, divider phase after reset)
+     - test=clock_ratio (bursts across both ratios, divider phase after
+       reset)
    * - R7
      - The kit's RAM models OR new data into old. Four-state runs read X for
        the first logged line, and two-state runs pass until the log wraps,
        then drain merged data.
      - S
      - Our own model for each of the four macros, behind the wrappers.
-     - test=log (more than 256 lines, every drained line checked)
+     - test=full (the log wraps twice, every drained line checked)
    * - R8
      - A duplicate BIRsp retires an idle entry again, and a stale BIRsp to a
        reused tag clears a host bit of a new line, which retires while that
@@ -96,7 +98,7 @@ First review
      - S
      - A valid bit per tracker entry, a generation in the BITag, and an
        unexpected BIRsp changes nothing but sets a sticky error.
-     - test=birsp; message model (unexpected messages)
+     - test=birsp_errors; message model (unexpected messages)
    * - R9
      - In shift mode scan_en holds every clock gate open and no clock edge
        is timed through them, so a flow timed on the shift constraints
@@ -119,7 +121,7 @@ First review
        0 while the write pointer stays at 37, and lines 0 to 29 drain again.
      - M
      - All log pointers are in the core domain.
-     - test=reset_mem
+     - test=drain_reset
    * - R12
      - The kit's scan flops have no asynchronous reset, so every flop with one
        would fall off the chains.
@@ -187,7 +189,7 @@ fixes are rules of the specification and the interface.
        only after the fence is answered. The home agent answers once the
        completions of every earlier ha_req to the line have reached the link
        layer.
-     - test=conflict (home agent that delays completions)
+     - test=review_cases (home agent that delays completions)
    * - 2
      - The snoop filter returns an empty vector for a line that has held
        requests. The plan did not say whether the line retires, when its
@@ -196,7 +198,8 @@ fixes are rules of the specification and the interface.
      - An empty vector retires the line at once. Held requests are released
        in arrival order, the entry is freed only after all of them are
        accepted on ha_req, and a later request is held behind them.
-     - test=requests (empty vector, then a new request)
+     - test=review_cases (empty vector, then a new request); test=release
+       (requests after the entry must be free)
    * - 3
      - rst_mem_n alone with lines in the drain pipeline. A line read but not
        yet transferred is lost if the read pointer decides, and repeated if
@@ -206,7 +209,7 @@ fixes are rules of the specification and the interface.
        only by the commit pointer, which follows a transfer record that
        rst_mem_n does not clear, and the read pointer restarts at the commit
        pointer.
-     - test=reset_mem (lines in every drain stage, drain_ready low)
+     - test=drain_reset (lines in every drain stage, drain_ready low)
    * - 4
      - rst_core_n alone with BISnp outstanding. A late BIRsp after the reset
        matches a tag of the new epoch and retires a line that its host still
@@ -215,7 +218,7 @@ fixes are rules of the specification and the interface.
      - The link layer drives m2s_birsp_pending. After rst_core_n the engine
        discards BIRsp without error and ignores START until it has seen that
        level low once.
-     - test=reset_core (late BIRsp while pending is high)
+     - test=review_cases (late BIRsp while pending is high)
    * - 5
      - rst_mem_n or rst_reg_n asserted asynchronously clears one domain at
        an arbitrary point of a core transfer, on paths that no timing check
@@ -224,8 +227,8 @@ fixes are rules of the specification and the interface.
      - Both are synchronized on both edges by two flops on their own clock
        and applied as synchronous resets. Only rst_core_n asserts
        asynchronously.
-     - test=reset_mem, test=reset_reg, test=reset_all (minimum length, every
-       phase)
+     - test=reset_min (minimum length, every phase), test=resets,
+       test=drain_reset, test=review_cases
    * - 6
      - The plan did not say which RwD are logged, so a writeback to a line
        walked earlier, or not yet walked, in the same epoch could be lost
@@ -233,4 +236,5 @@ fixes are rules of the specification and the interface.
      - M
      - An RwD is logged when it is MemWr, the epoch is open, LOG_EN is set
        and its address is in the region, whatever the walk's progress.
-     - test=log (unwalked and retired lines logged, outside lines not)
+     - test=review_cases (unwalked and retired lines logged, outside lines
+       not)

@@ -887,13 +887,19 @@ independently of the RTL, and checks every port against the reference model.
 Its neighbour models stand in for the link layer, the home agent, the snoop
 filter, the DRAM front end and the management bus. In the sustained workload
 the snoop filter answers 3 cycles after each sf_req transfer and the hosts
-answer each BISnp 12 cycles after its transfer. The other runs draw these
-latencies and the ready patterns at random.
+answer each BISnp 12 cycles after its transfer. The other runs keep these
+latencies unless their row below says otherwise, and the runs with background
+traffic draw the ready patterns of the neighbours at random.
 
 Bench runs
 ~~~~~~~~~~
 
-The testbench has at most twelve runs, named by their plusargs.
+The testbench has twelve runs, named by their plusargs. In all of them the
+monitors also check that a payload holds until its transfer, that drain and
+register outputs change only at drain_clk and reg_clk edges, that both
+divided clocks start in phase after each rst_core_n, that no control output
+is unknown after reset and that scan_out stays low. The table gives what
+each run adds to that.
 
 .. list-table::
    :header-rows: 1
@@ -902,75 +908,149 @@ The testbench has at most twelve runs, named by their plusargs.
      - what it covers
      - findings
    * - test=workload
-     - Sustained traffic at the latencies above, one owner per walked line,
-       background Req and RwD. Prints ``FIGURE bisnp_per_cycle``,
-       ``FIGURE writebacks_per_cycle`` and ``FIGURE drain_lines_per_mem_cycle``
-       over a steady-state window, and gives the activity for power.
+     - A 1,100-line epoch at the latencies above, in which each host owns
+       each line with a chance of 40 in 256. Requests come in half of the
+       cycles, mostly to lines outside the region, a MemWr into the region
+       is offered in each cycle, and random BIConflicts come in between. The
+       drain is held off until just before the measuring window, so that the
+       log fills, and then runs at full rate. Over 2,048 cycles from 128 cycles after the first BISnp the
+       epoch must stay open while STATUS and the counters are polled, and
+       the run prints ``FIGURE bisnp_per_cycle``,
+       ``FIGURE writebacks_per_cycle`` and
+       ``FIGURE drain_lines_per_mem_cycle``. Its activity is used for the
+       power estimate.
      - R13
-   * - test=requests
-     - Latency of every transferred miss under release traffic, alternation
-       of inputs and releases, order of held requests per line, a request to
-       the walked line in each cycle around its snoop-filter read, an empty
-       vector with held requests followed by a new request to the line.
-     - R2, R5, case 2
-   * - test=conflict
-     - BIConflict against held lines and under a full hold queue, a
-       home-agent model that delays completions, ack never ahead of its
-       fence answer, acks in arrival order.
-     - R1, case 1
-   * - test=birsp
-     - Duplicate BIRsp, stale generation, idle tag, clear host bit and
-       opcodes other than BIRspI, sticky BIRSP_ERR, a snoop-filter answer
-       with a wrong address (SF_ERR).
-     - R8
-   * - test=log
-     - The logging condition: writebacks to an unwalked and to a retired
-       line in one epoch are logged, those outside the region or after the
-       close are not. More than 256 logged lines so that the log wraps,
-       every drained line checked. Drain stalls that fill the log, ECC
-       injection of one and two bits, metadata parity.
-     - R7, case 6
-   * - test=clocks
-     - Both dividers leave rst_core_n rising with clk_core. Bursts across
-       both ratios with a core register that changes on a shared edge.
-       Drain and register transfers checked against drain_clk and reg_clk
-       after every reset.
+   * - test=resets
+     - Background traffic on all channels with random ready patterns, in
+       which each reset is asserted alone from a random core phase.
+       rst_reg_n (3 clk_reg cycles) falls during a register read, after
+       region writes and an ignored START, and the register domain must
+       come back at its reset values while the epoch goes on. rst_mem_n
+       (6 clk_mem cycles) falls while lines wait in the drain. rst_core_n
+       (5 clk_core cycles) falls with BISnp outstanding, their late BIRsp
+       must be discarded, and a request, an RwD, a BIConflict and a register
+       read issued during the reset must be taken after it. Once
+       m2s_birsp_pending has fallen, a new epoch must run to its close.
+     - R11, case 3, case 4, case 5
+   * - test=reset_min
+     - 32 rounds of traffic at random rates, with host latencies of 6 to 20
+       cycles and short epochs. Each round asserts rst_core_n, rst_mem_n,
+       rst_reg_n or all three at once, each for 2 cycles of its own clock,
+       from one of the eight core cycles after a clk_reg edge, so that each
+       kind of reset meets each phase. Drain resets come with the drain
+       stopped or at 60 %, and REGION_LINES is written before register
+       resets. LINES, EPOCH and CTRL are read after each reset, and the
+       engine must end quiet with the log drained.
+     - R11, case 5
+   * - test=clock_ratio
+     - Six block resets of 2 to 9 cycles from random points of a clk_core
+       cycle, after each of which drain_clk and reg_clk must start together and
+       rise on each second and each fourth clk_core edge. A burst of 64 logged
+       lines then drains at full rate with a line at each drain_clk edge while
+       lines wait, and CNT_DRAINED, CNT_LOGGED and EPOCH are read back to back
+       on clk_reg while the counters move. CNT_DRAINED must not go back. LOG_EN
+       is cleared and set again while writebacks stream.
      - R3, R6
-   * - test=reset_core
-     - rst_core_n alone at 2 clk_core cycles with BISnp outstanding, a late
-       BIRsp while m2s_birsp_pending is high, START before pending falls,
-       an undisturbed epoch afterwards, an access in the first cycle after
-       the reset.
-     - case 4
-   * - test=reset_mem
-     - rst_mem_n alone at 2 clk_mem cycles with lines in every drain stage
-       and drain_ready low, from each phase of clk_mem. Every line drained
-       exactly once, core state unchanged, an access in the first cycle
-       after the reset.
+   * - test=full
+     - Forty lines whose owners hold back their answers. The walker must read
+       CT_DEPTH lines and stop with the conflict table full, and of 40 requests
+       to five walked lines the hold queue must take 32 while the rest wait. A
+       BIConflict from an owner with held requests, behind the full hold queue,
+       must be acknowledged before any held request leaves. A second epoch
+       fills the log with the drain stopped. At most two RwD may be taken
+       beyond 256 logged lines, and STATUS must show LOG_FULL. The log then
+       wraps twice under further writebacks, and each drained line is checked.
+     - R1, R7
+   * - test=release
+     - Eight epochs of 48 lines with a request in each cycle, a quarter of
+       them to the line the walker read last, and the rest split between the
+       first lines of the region and lines outside it. Every third line has
+       no owner, so empty retires fall between lines with held requests, and
+       hosts answer after 12 or 30 cycles. While the home agent is always
+       ready, m2s_req_ready may not be low two cycles running while a
+       request is offered and the hold queue has room, so inputs and
+       releases alternate. After each close a request to each line of the
+       region must miss. Release chains then hold eight requests on each of
+       four lines, answer each line alone while the home agent stalls, and
+       send requests after the last release has left and after the entry
+       must be free. CNT_HELD must grow by the held requests alone, and at
+       least 500 misses must have been timed, each on ha_req from the third
+       edge after its transfer.
+     - R5, case 2
+   * - test=birsp_errors
+     - Unexpected BIRsp while the expected answers are held back: a BIRspS,
+       a repeated BIRspI after its line has retired, a second BIRspI from a
+       host whose bit is already clear, and a BIRspI with the previous
+       generation of a reused tracker entry. Each must set BIRSP_ERR and
+       change nothing else, and the bit stays set until it is written with
+       one. A snoop-filter answer with the wrong address must set SF_ERR.
+     - R8
+   * - test=drain_reset
+     - An epoch of 32 lines held open by their owner. In twelve rounds, twelve
+       lines are logged with the drain stopped and rst_mem_n falls near a
+       drain_clk edge, in either phase of clk_mem, for 2 clk_mem cycles in one
+       round of three and 2 to 6 in the others. In odd rounds the drain and the
+       writebacks keep moving at half rate through the reset. The reset must
+       clear the drain output stage, and each logged line must drain once and
+       in order, with the core state unchanged.
      - R11, case 3, case 5
-   * - test=reset_reg
-     - rst_reg_n alone at 2 clk_reg cycles during register accesses and a
-       START write, from each of the four core phases. Pending request
-       dropped and presented again, core state unchanged, an access in the
-       first cycle after the reset.
-     - case 5
-   * - test=reset_all
-     - All three resets together and overlapping at their minimum lengths,
-       started in each core cycle of a transfer between clocks.
-     - resets
-   * - test=registers
-     - Reset values, access types, W1C, unmapped addresses, START during
-       an open epoch, region writes during an epoch, counters.
+   * - test=ecc
+     - ECC_INJECT is tried first. SINGLE and DOUBLE on random data and on
+       all-zero, all-one and alternating patterns must give corrected and
+       uncorrectable lines, an unlogged RwD must leave the injection armed, and
+       with both bits set DOUBLE is applied and both clear. The stored-bit
+       sweep follows. Every bit of each (72,64) word, check bits included, and
+       every metadata bit takes a single error, and double errors are placed
+       within one word and across the words of a line, alone and beside single
+       errors, before 16 lines of random errors that wait in the drain. The
+       SRAM models apply a flip mask armed by the bench to the next word they
+       store, and the banks are told apart by the words of a clean first line,
+       so the run works on the RTL and on netlists. Each line is checked at the
+       drain for data and flags, and CNT_ECC must rise by exactly the corrected
+       and uncorrectable lines. test=ecc_bits runs the sweep alone.
      -
-   * - test=random
-     - All channels at once with random latencies and ready patterns,
-       against the reference model.
+   * - test=review_cases
+     - The cases of the second review in turn. A host whose requests to four
+       lines complete only after 250 to 400 cycles is snooped for them and
+       answers with BIConflict, while another host sends BIConflict for lines
+       it has no request to. Each ack must follow its fence answer and the
+       earlier completions of its line, and the acks must leave in arrival
+       order. With the snoop filter answering after 20 cycles, an empty vector
+       arrives with three requests held, and a fourth request follows the
+       retire. Two drain resets fall with lines in every drain stage.
+       rst_core_n falls for 3 cycles with twelve BIRsp kept back, which arrive
+       afterwards while m2s_birsp_pending is high. A START in that time must be
+       ignored, and the next epoch must run normally. Eight resets at minimum
+       length, alternately rst_mem_n and rst_reg_n, fall in mid-traffic. Last,
+       of writebacks to an unwalked line, a retired line, the lines just
+       outside the region, a non-MemWr, a MemWr with LOG_EN clear and a MemWr
+       after the close, only the first two may be logged.
+     - R1, case 1, case 2, case 3, case 4, case 5, case 6
+   * - test=walk_race
+     - Requests to a line around its snoop-filter read. In sixteen one-line
+       epochs, one to three misses to the line wait at a stalled home agent
+       when START is written, and the read must wait until they have been
+       accepted, so that their hosts are snooped. These epochs put the line in
+       each slot of the walker's read queue. In 24 more epochs of one or three
+       lines, requests go to the line in most cycles, with ready gaps on sf_req
+       and ha_req, and requests must have fallen at each offset from 6 cycles
+       before to 6 cycles after the read.
+     - R2
+   * - test=registers
+     - Reset values are read, with STATUS at 00000004. Unmapped addresses must
+       give reg_err, byte address bits 1:0 are ignored, and patterns are
+       written to the region registers, ECC_INJECT and CTRL and read back.
+       Writes to ID, EPOCH, STATUS and the counters are ignored apart from W1C
+       on the sticky bits. An empty region closes at once. START during an open
+       epoch is ignored and sets START_IGNORED, and region writes during an
+       epoch wait for the next one. A new SNP_OPCODE applies to the following
+       BISnp, and 24 accesses run back to back.
      -
 
-Each counterexample of the protocol models becomes a case in one of these
-runs. The testbench also runs on the synthesized and the final netlists,
-from random start states and from all ones, and the resets are tested there
-from those starts.
+All counterexamples of the protocol models but one are replayed in these
+runs, as listed under Counterexamples as bench cases. The testbench also runs
+on the synthesized and the final netlists, from random start states and from
+all ones, and the resets are tested there from those starts.
 
 Checks of our own
 ~~~~~~~~~~~~~~~~~
@@ -1242,7 +1322,9 @@ Counterexamples as bench cases
 
 Each counterexample is written out as a case under ``tests/cases`` in the
 order the model found it, with the outcome of the fix that the testbench
-must check. The cases are replayed in the bench runs named below.
+must check. The cases are replayed in the bench runs named below. The
+bench hosts do not write back a line in answer to a BISnp, so
+host_answers_before_writeback has no bench run.
 
 .. list-table::
    :header-rows: 1
@@ -1251,60 +1333,60 @@ must check. The cases are replayed in the bench runs named below.
      - bench run
      - scenario
    * - r1_bic_full_hold_queue
-     - conflict
+     - full
      - Host 1 owns A. Host 0 and host 1 send MemRd A, both are held and fill
        the hold queue. BISnp A goes to host 1, which has a MemRd outstanding
        and sends BIConflict. On m2s_req it waits behind the full hold queue
        (deadlock). On m2s_bic it gets its ack after the fence, and A retires.
    * - r1_bic_held_behind_entry
-     - conflict
+     - review_cases
      - As above with room in the hold queue. The BIConflict matches A's
        entry and is held until A retires, which needs its own ack (deadlock).
    * - r2_request_misses_before_entry
-     - requests
+     - walk_race
      - MemRd B from host 0 is transferred at edge 6, B is entered at edge 7
        and the request misses. sf_req B at edge 8 reads no owner, ha_req is
        accepted at edge 10, B retires empty at edge 11 and the epoch closes
        with host 0 owning B. With the fix sf_req B waits until edge 11.
    * - r2_entry_after_read
-     - requests
+     - walk_race
      - sf_req B at edge 8 before B is entered. MemRd B transferred at edge 7
        misses, is accepted at edge 11 as sf_rsp B returns empty, and the
        epoch closes with host 0 owning B.
    * - r8_duplicate_birsp
-     - birsp
+     - birsp_errors
      - Host 1's BIRspI for A arrives twice. The first retires A, and the
        second must only set BIRSP_ERR.
    * - r8_stale_birsp
-     - birsp
+     - birsp_errors
      - The second copy of host 1's BIRspI for A arrives after B has taken
        the same tracker index. Without a generation it clears host 1's bit
        of B. With it, it only sets BIRSP_ERR.
    * - case1_ack_overtakes_completion
-     - conflict
+     - review_cases
      - Host 0's MemRd A is accepted, its completion delayed. BISnp A finds
        it outstanding and host 0 sends BIConflict. An ack without a fence
        overtakes the completion, host 0 answers BIRspI, and it owns A after
        the close. With the fence the completion comes first.
    * - case2_empty_vector_held
-     - requests
+     - review_cases
      - Request 1 to A is held at edge 6, request 2 is transferred at edge 6,
        and sf_rsp A returns empty at edge 6. With the entry freed at once,
        request 2 misses and ha_req takes it first at edge 10. With the entry
        kept, request 2 is held behind request 1.
    * - case4_late_birsp_after_reset
-     - reset_core
+     - review_cases
      - BISnp A to host 1, rst_core_n with the BIRspI still in the link, then
        the BIRspI arrives. It must be discarded without BIRSP_ERR, START is
        ignored until pending has been low, and the next epoch runs normally.
    * - case4_pending_falls_at_host_answer
-     - reset_core
+     - review_cases
      - rst_core_n while BISnp A is in the link. Pending falls when host 1
        answers, before its BIRspI is transferred, and the BIRspI reaches the
        tracker. The bench link model must keep pending high until the
        transfer.
    * - host_answers_before_writeback
-     - log
+     - none
      - Host 1 holds B dirty, sends MemWr B and at once BIRspI. B retires,
        the epoch closes and the MemWr arrives unlogged. The bench host model
        must wait for its MemWr completion before answering.
