@@ -137,7 +137,7 @@ set forwarded_ports {drain_clk drain_* reg_clk reg_*}   ;# forwarded clock and t
 set forwarded_buffer BUFx2_ASAP7_75t_L      ;# slow on purpose: reg_clk came 1 ps early for output hold in the shift mode at FF
 set forwarded_delay {reg_clk 1}          ;# buffers ahead of the port buffer: reg_clk still came 2.5 ps early there
 set trunk_layers M6-M7
-set hold_margin 5                      ;# ps at both corners
+set hold_margin 10                     ;# ps at both corners, since a parent timing the block flat reads its hold a few ps worse
 
 # SHIFT-MODE HOLD
 # Inputs whose shift-mode hold slack at either corner is under the margin get a chain of delay cells after
