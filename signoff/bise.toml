@@ -33,6 +33,20 @@ synth = "build/syn/bise.v"
 def = "build/pnr/8_eco.def"
 gds = "build/pnr/bise.gds"
 
+# HAND-OFF VIEWS
+# Committed by make views-update, built by make handoff.
+[[rebuilt]]
+committed = "views/bise.lef"
+built = "build/handoff/bise.lef"
+
+[[rebuilt]]
+committed = "views/bise_SS.lib"
+built = "build/handoff/bise_SS.lib"
+
+[[rebuilt]]
+committed = "views/bise_FF.lib"
+built = "build/handoff/bise_FF.lib"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
