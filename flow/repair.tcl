@@ -22,6 +22,13 @@ foreach bterm [$block getBTerms] {
   $inst setPlacementStatus PLACED
 }
 
+# SCAN MUXES
+# Timing repair once remapped an asynchronous flop's scan mux to an AO21 as if scan_en were a constant, which
+# broke its chain. The muxes are kept as built from here on, once their ports have their buffers.
+foreach inst [$block getInsts] {
+  if {[string match *_scan_mux [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

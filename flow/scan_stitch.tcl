@@ -163,8 +163,6 @@ foreach tree [lsort [dict keys $trees]] {
     foreach element $members {
       lassign $element x y scan_input scan_output name
       $scan_input connect $previous
-      # Timing repair once remapped such a mux to an AO21 as if scan_en were a constant, which broke the chain.
-      if {[string match *_scan_mux [[$scan_input getInst] getName]]} { [$scan_input getInst] setDoNotTouch 1 }
       set previous [output_net $scan_output ${name}_scan_q]
       set wire [expr {$wire + abs($x - [lindex $last_point 0]) + abs($y - [lindex $last_point 1])}]
       set last_point [list $x $y]
