@@ -37,7 +37,10 @@ foreach {interface pair} $ports {
   foreach edge {rise fall} {
     foreach {arc side} {setup max hold min} {
       set worst {}
-      foreach path [find_timing_paths -${edge}_from [get_ports $input] -path_delay $side -group_path_count 1] {
+      # Every end is taken, since the ends of one input can lie in clocks whose required times differ, so
+      # that the path of least slack need not give the model's largest setup or hold figure.
+      foreach path [find_timing_paths -${edge}_from [get_ports $input] -path_delay $side -group_path_count 10000 \
+                      -endpoint_path_count 1] {
         set start [lindex [get_property $path points] 0]
         if {[get_full_name [get_property $start pin]] ne $input} { error "a path from $input starts elsewhere" }
         set delay [expr {[get_property $path arrival] - [get_property $start arrival]}]
