@@ -13,59 +13,232 @@ The ports and registers are specified in *Burgasa-BISE interface*, and the
 register map is in its section "Register map". The design, its sizes and its
 floorplan are in *Burgasa-BISE specification*.
 
+Figures in these notes are from run signoff_04 (commit 26bf5e3) and from
+``make handoff`` on that layout, unless a row names another source.
+
+Outline
+-------
+
+The block's origin is the southwest corner of the L, and the LEF gives the
+bounding box as its size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bounding box
+     - 190.350 x 173.340 um (32,995 um2)
+   * - notch
+     - 90.180 x 51.030 um, from (100.170, 122.310) to the northeast corner
+   * - area of the L
+     - 28,393.4 um2
+   * - south arm
+     - 190.350 x 122.310 um
+   * - upper arm
+     - 100.170 x 51.030 um
+   * - core margin
+     - 1.08 um on every edge
+
 Pins
 ----
+
+Every signal pin is a rectangle 0.192 um deep that touches its edge, 0.024 um
+wide on M4 and M5 and 0.032 um wide on M6 and M7. Pins on vertical edges use
+M4 and M6, and pins on horizontal edges M5 and M7. The table is read from the
+LEF, whose pins equal the routed DEF's.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - ports
+     - span (um)
+     - ports, in order along the edge
+     - pins
+     - layers
      - clock
-     - budget outside the block
-   * - notch west
-     - m2s_req, m2s_bic, m2s_birsp (with m2s_birsp_pending), s2m_bisnp,
-       s2m_ndr
+     - budget outside
+   * - notch west (x = 100.170)
+     - y 124.380 to 136.464
+     - s2m_bisnp
+     - 72
+     - M4, M6
      - clk_core
      - 500 ps
-   * - notch south
+   * -
+     - y 136.620 to 141.036
+     - m2s_birsp, with m2s_birsp_pending
+     - 27
+     - M4, M6
+     - clk_core
+     - 500 ps
+   * -
+     - y 141.228 to 156.876
+     - m2s_req
+     - 93
+     - M4, M6
+     - clk_core
+     - 500 ps
+   * -
+     - y 157.020 to 168.464
+     - m2s_bic
+     - 68
+     - M4, M6
+     - clk_core
+     - 500 ps
+   * -
+     - y 168.588 to 172.176
+     - s2m_ndr
+     - 22
+     - M4, M6
+     - clk_core
+     - 500 ps
+   * - notch south (y = 122.310)
+     - x 102.252 to 189.180
      - m2s_rwd
+     - 585
+     - M5, M7
      - clk_core
      - 500 ps
-   * - west
-     - ha_req, ha_rwd (beside the south arm), ha_fence, ha_fence_done,
-       sf_req, sf_rsp
+   * - west (x = 0)
+     - y 1.164 to 76.332
+     - ha_rwd
+     - 585
+     - M4, M6
      - clk_core
      - 560 ps
-   * - west, middle
-     - reg and reg_clk
-     - reg_clk
-     - 2,750 ps
-   * - west, middle
-     - clk_core, clk_scan, rst_core_n, rst_mem_n, rst_reg_n, scan_mode,
-       scan_en, scan_in, scan_out
+   * -
+     - y 76.668 to 96.684
+     - clk_core, clk_scan, rst_core_n, rst_mem_n, rst_reg_n, scan_en,
+       scan_in, scan_mode, scan_out
+     - 39
+     - M4, M6
      -
      - 4 ns on scan_in and scan_out in shift mode
-   * - south, western half
-     - drain and drain_clk
+   * -
+     - y 97.068 to 119.052
+     - reg, with reg_clk at y 101.520
+     - 85
+     - M4, M6
+     - reg_clk
+     - 2,750 ps
+   * -
+     - y 119.292 to 127.696
+     - ha_fence, ha_fence_done
+     - 54
+     - M4, M6
+     - clk_core
+     - 560 ps
+   * -
+     - y 127.836 to 143.120
+     - sf_req, sf_rsp
+     - 112
+     - M4, M6
+     - clk_core
+     - 560 ps
+   * -
+     - y 143.292 to 172.092
+     - ha_req
+     - 93
+     - M4, M6
+     - clk_core
+     - 560 ps
+   * - south (y = 0)
+     - x 1.164 to 95.120
+     - drain_clk at x 1.164, then drain
+     - 581
+     - M5, M7
      - drain_clk
      - 1,250 ps
 
+No pin is on the north or east edge. The list of every pin with its layer
+and rectangle is the LEF itself.
+
 Every port is registered inside the block with at most a buffer between pin
 and register. The budgets count from the mean clock arrival at the block's
-port registers, which the Liberty views give as the clock latency. Each
-input is assumed to be driven by a BUFx4_ASAP7_75t_L and each output to
-drive 4 fF. Signals inside the block use M1 to M7, and M8 and M9 carry its
-power grid, so no chip signal may cross the block.
+port registers. Each input is assumed to be driven by a BUFx4_ASAP7_75t_L
+and each output to drive 4 fF.
+
+Link layer at the notch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The link layer abuts the block on both notch edges, and its pins must face
+ours at the same coordinates and on the same layers. The notch belongs to
+the link layer, so the block's LEF has no obstruction in it on any layer.
+
+We checked at the notch that:
+
+- every notch pin of the LEF equals the routed DEF's in name, layer and
+  rectangle, and touches the notch edge;
+- the LEF obstructions cover the L exactly and leave the notch empty, on
+  every layer from M1 to M8;
+- Req, BIConflict, BIRsp, BISnp and NDR are on the notch west edge and RwD
+  alone is on the notch south edge, as the interface document places them.
+
+We have not checked the abutment against a view of the link layer, since
+we have none, nor run DRC across the shared edges. The block's router marks
+every notch pin with a short and an end-of-line spacing against the notch
+outline (1,734 markers), a fault of the router that OpenROAD's checker and
+sign-off's DRC do not share (see the README and runs/route_11.rst). The pins
+touch the notch edges so that the link layer's wires meet them there. The
+shared edges must pass the chip's DRC with the link layer in place.
+
+Supply pins and routing layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are the block's M9 straps, 1.6 um wide and vertical. VDD has
+17 straps at x = 6.88 um plus multiples of 10.8 um, and VSS 18 straps at
+x = 4.28 um plus multiples of 10.8 um. They start at y = 1.071 um, and end
+at 121.310 um from x = 104 um eastward, below the notch, and at 172.269 um
+further west. Below them the grid has M1 and M2 rails, vertical M5 and M7
+straps and horizontal M6 and M8 straps, with macro grids over the log banks
+and the register files (see the specification, section "Floorplan").
+
+Signals inside the block use M2 to M7, and M8 carries only the grid. The LEF
+obstructs M1 to M8 over the whole L, so the parent may not route on those
+layers over the block. M9 is not obstructed, so that the parent's straps can
+land on the supply pins. The parent must use M9 over the block for those
+straps alone and keep signals off it there. Chip signals route around the L.
 
 Clocks
 ------
 
 clk_core (800 MHz) comes from the fabric and must be synchronous with the
 clocks of the link layer, the home agent and the snoop filter, which share
-its port budgets. The block's own tree takes clk_core to its registers in
-about 300 ps, at most 350 ps. The chip balances its neighbours' registers to
-the latency in the Liberty views.
+its port budgets. The chip balances its neighbours' registers against the
+block's clock latency below. The Liberty views give the latency as
+min_clock_tree_path and max_clock_tree_path on clk_core, and the port
+budgets count from the mean arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core latency from its pin (ps)
+     - SS
+     - FF
+     - source
+   * - earliest and latest register or macro clock pin, views (no
+       derate)
+     - 276.9 / 330.0
+     - 168.0 / 206.3
+     - bise_SS.lib, bise_FF.lib
+   * - earliest and latest register or macro clock pin, clock gates aside,
+       midway between early and late
+     - 292.5 / 324.6
+     - 176.6 / 203.2
+     - clock report
+   * - skew within clk_core
+     - 32.1
+     - 26.6
+     - clock report
+   * - mean at the port registers of clk_core, clk_mem, clk_reg
+     - 303.4 / 311.6 / 298.1
+     - 185.5 / 188.0 / 179.2
+     - sign-off
+   * - spread of the port registers about their mean, clk_core
+     - 21.6
+     - 20.7
+     - sign-off
 
 The block divides clk_core by 2 and by 4 with clock gates and forwards the
 results:
@@ -82,8 +255,30 @@ the forwarded clock at our pin. While rst_core_n is active both forwarded
 clocks are low. The first clk_core edge after its release is the first rising
 edge of both, and reg_clk then rises with every second drain_clk edge.
 
-clk_scan (100 MHz) comes from a test pin and is used only with scan_mode
-high.
+The rising edge reaches the forwarded clock pins this long after the clk_core
+edge at its pin, with 4 fF on the pin and no derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - SS, early / late (ps)
+     - FF, early / late (ps)
+   * - drain_clk
+     - 380.3 / 394.5
+     - 227.2 / 234.6
+   * - reg_clk
+     - 334.2 / 349.9
+     - 198.8 / 206.9
+
+drain_clk thus reaches its pin about 76 ps after clk_mem reaches the mean
+drain register at SS, and reg_clk about 44 ps after clk_reg. This difference
+is part of the block's timing of those ports and needs nothing from the
+neighbours.
+
+clk_scan (100 MHz) comes from a test pin and is used only in the shift mode,
+with scan_mode high. It is held low in the func mode, and the views carry no
+arc from it.
 
 Resets
 ------
@@ -110,13 +305,23 @@ clk_core must run while a reset is low. The minimum lengths are counted in
 cycles of each reset's own clock, whose phase the source of the reset cannot
 see.
 
-rst_core_n asserts asynchronously, so every output of the engine can change
-at any point of a cycle after it falls. We recommend asserting it together
-with the resets of the link layer, the home agent and the snoop filter, or
-with the CXL port quiesced, because the traffic that it drops cannot be
-recovered by the engine. The release may come in any order with those
-neighbours. Every port is idle while the engine is in reset, and a
-transfer in the first cycle after the release is accepted.
+rst_core_n is the block reset. It asserts asynchronously in every domain,
+the dividers included, so every output of the engine can change at any point
+of a cycle after it falls, and both forwarded clocks stop low. Its release
+passes a two-flop synchronizer on clk_core, and the dividers restart in phase
+from that edge. rst_mem_n and rst_reg_n are synchronized on their own domain
+clock and act as synchronous resets of that domain alone, together with the
+core reset. They can be asserted and released at any time, before, with or
+after rst_core_n, for example with the reset of the DRAM front end or of the
+management bus. A domain leaves reset when both its own reset and rst_core_n
+have been released. Neither affects the core or the other domain.
+
+We recommend asserting rst_core_n together with the resets of the link
+layer, the home agent and the snoop filter, or with the CXL port quiesced,
+because the traffic that it drops cannot be recovered by the engine. The
+release may come in any order with those neighbours. Every port is idle
+while the engine is in reset, and a transfer in the first cycle after the
+release is accepted.
 
 After rst_core_n the engine discards every BIRsp and ignores START until
 m2s_birsp_pending has been sampled low once. If the link layer is reset
@@ -124,9 +329,10 @@ together with the engine, that level is low from its own reset on. If it is
 not, it must stay high until every BISnp sent before the reset has been
 answered.
 
-rst_mem_n and rst_reg_n are synchronized inside the block and can be asserted
-at any time, for example with the reset of the DRAM front end or of the
-management bus. Neither affects the core or the other domain.
+All three reset pins are asynchronous at the boundary. The constraints
+bound each to one clk_core period (10 ns in the shift mode) from its pin and
+check no hold or removal there, so the parent needs only to deliver a clean
+level for the minimum length.
 
 Neighbours' obligations
 -----------------------
@@ -168,10 +374,15 @@ Scan and modes
 
 The block has two modes, each with its own constraints:
 
-- ``func``: scan_mode = 0, scan_en = 0. scan_out is held at 0.
+- ``func``: scan_mode = 0, scan_en = 0, clk_scan and scan_in held low.
+  scan_out is held at 0.
 - ``shift``: scan_mode = 1, scan_en = 1, clk_scan at 100 MHz reaches every
   register through the root clock mux and the bypassed dividers. The reset
   synchronizer outputs are held inactive, so the reset inputs have no effect.
+
+The test pins are clk_scan, scan_mode, scan_en, scan_in[15:0] and
+scan_out[15:0], all at the middle of the west edge. Outside test the chip
+must hold all of them but scan_out low, as the func constraints assume.
 
 There are 16 chains (scan_in[15:0] to scan_out[15:0]), each within one clock
 tree and without lockup latches. The synchronizers and the divider counters
@@ -183,43 +394,165 @@ own, so their timing is not separately checked.
 Power
 -----
 
-The supply pins are the block's M9 straps. The block keeps its static IR drop
-within 2% of the supply when fed at those pins, and the chip's own drop down
-to them comes on top. The power figures use 4 mW for each fakeram_256x128,
-2.5 mW for each fakeram_256x64 and 1.5 mW for each two-port register file,
-with the cell power of the testbench's sustained workload.
-
-Hand-off views
---------------
-
-The Makefile builds every view from a clean checkout. Netlists, layouts,
-parasitics and views are not committed.
+The block keeps its static IR drop within 2% of the supply (14 mV at the
+typical 0.7 V) when fed at its M9 pins. That 2% is the block's share of the
+chip's budget, and the chip's own drop down to our M9 pins comes on top of
+it, so the parent's grid gets what the chip budget leaves after 2%.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - contents
-   * - GDS
-     - the merged layout, cells and macros included
-   * - LEF
-     - the abstract with the L outline, pins, routing obstructions and
-       supply pins
-   * - Liberty
-     - timing model of the block at SS and FF, written one corner at a time
-   * - netlist
-     - the final Verilog netlist with scan chains
-   * - SPEF
-     - parasitics extracted from the final layout
-   * - SDC
-     - the constraints of the func and of the shift mode
+   * - figure
+     - value
+   * - static drop, VDD
+     - 1.16 % (8.1 mV), at the hold queue's fields register file in the
+       north arm
+   * - static drop, VSS
+     - 0.91 % (6.4 mV)
+   * - unused part of the block's 2 % share
+     - 0.84 % (5.9 mV) on VDD
+   * - power on the sustained workload, TT, func mode
+     - 68.6 mW, of which 53.3 mW in the nine macros (estimate)
+   * - leakage at TT
+     - 1.2 mW
 
-The kit's SRAM Liberty is typical only (0.7 V, 25 C). Timing through the
-nine macros at SS and FF uses those arcs with a 10% derate, and the macro
-power figures above are planning figures, not Liberty data. Internal timing
-into and out of the macros, the hold margins at their inputs, the power and
-the IR drop are therefore estimates. Every port is registered, so no arc of
-the block's Liberty views passes through a macro, but the latency and
-clock-to-output of those views come from a tree that also clocks the macros.
-The measured figures of the final layout, and whether it signed off, are in
-the README and in runs/.
+The drop was computed by sign-off with ideal supplies on every M9 pin shape
+(17 on VDD, 18 on VSS), with the cell power of the testbench's sustained
+workload and the macro figures below.
+
+The kit's SRAM Liberty is typical only (0.7 V, 25 C). The macro power is
+what that Liberty states together with the planning figures of 4 mW for each
+fakeram_256x128, 2.5 mW for each fakeram_256x64 and 1.5 mW for each two-port
+register file. Every power
+and drop figure that includes the macros is therefore an estimate, and so is
+timing into and out of the macros at SS and FF, which uses the typical arcs
+with a 10% derate.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the final routed database into
+``build/handoff`` and then runs ``make check-views``. Each corner and mode is
+written in a session of its own. ``make views-update`` copies the LEF and the
+Liberty models into ``views/``, where they are committed, and sign-off
+checks on every run that the committed copies equal the rebuilt ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - committed
+   * - bise.gds
+     - the merged and filled layout that sign-off reads
+     - no
+   * - bise.lef
+     - the abstract with the pins, the supply pins and the L as obstruction
+       on M1 to M8
+     - views/bise.lef
+   * - bise_SS.lib, bise_FF.lib
+     - timing models in the func mode
+     - views/
+   * - bise.v
+     - the final netlist without taps, fillers and decaps
+     - no
+   * - bise_physical.v
+     - the final netlist with every cell and the supply connections
+     - no
+   * - bise_SS.spef, bise_TT.spef, bise_FF.spef
+     - parasitics of the final layout at each sign-off corner
+     - no
+   * - bise_func.sdc, bise_shift.sdc
+     - the constraints of each mode, standalone
+     - no
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is one cell ``bise`` whose only clock pin is clk_core. The
+forwarded clocks are combinational arcs from clk_core, and every port,
+drain and register ports included, has its checks or its clock-to-output
+arcs against clk_core. Each delay arc is given twice, as the early and the
+late delay. The parent must allow for the following:
+
+- The delay arcs (clock to output, clk_core to the forwarded clocks and the
+  clock tree paths) carry no derate. The parent applies its 5% OCV to them
+  as to its own cells. The setup, hold and minimum_period figures already
+  include the block's derates, and the parent must not derate them again.
+- The drain and register ports are timed in the block against drain_clk and
+  reg_clk, which rise with every second and every fourth clk_core edge. The
+  models relate them to clk_core, so the parent must give the paths between
+  these ports and the DRAM front end or the management bus a multicycle of 2
+  and of 4 clk_core cycles for setup (1 and 3 for hold). Otherwise it reads
+  them one clk_core cycle apart.
+- The models were written from the func constraints without the
+  set_driving_cell lines, so that no driver is counted into the arcs. The
+  arcs are tabled over the clock slew and the output load, and the parent's
+  own drivers and loads apply.
+
+The shift mode has no model. The parent times scan shift with
+bise_shift.sdc on the netlist and the SPEF.
+
+Constraints
+~~~~~~~~~~~
+
+bise_func.sdc and bise_shift.sdc are the mode files of ``constraints/``
+read on the routed layout at SS and written back resolved. They source no
+file, and every value that a helper computed stands in them as a number or
+an object name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commands
+     - source
+   * - create_clock, create_generated_clock, set_clock_uncertainty
+     - clocks.sdc (func), clock_scan.sdc (shift)
+   * - set_propagated_clock on every clock
+     - added when written, since the block is routed
+   * - set_case_analysis on scan_mode, scan_en, clk_scan and scan_in
+     - bise_func.sdc, bise_shift.sdc
+   * - set_timing_derate
+     - derates.sdc
+   * - set_driving_cell BUFx4_ASAP7_75t_L, set_load 4 fF, one port at a
+       time
+     - boundary.sdc
+   * - set_input_delay, set_output_delay values
+     - ports_link.sdc, ports_home_agent.sdc, ports_snoop_filter.sdc,
+       ports_drain.sdc, ports_register.sdc (func), ports_shift.sdc (shift)
+   * - -reference_pin of the clk_core and clk_scan budgets
+     - the sign-off helper's mean-arrival register at SS
+   * - set_max_delay and set_false_path -hold from the reset pins
+     - resets.sdc (func), bise_shift.sdc (shift)
+
+The port budgets count from the clock arrival at one register, the one
+nearest the mean arrival of its clock at SS. That register is
+``u_bi.u_req_path.u_out.queue_data[4][44]$_DFFE_PP_/CLK`` for clk_core and
+``u_bi.u_req_path.u_out.queue_data[3][30]$_DFFE_PP_/CLK`` for clk_scan.
+Sign-off picks its own register at each corner. At FF its clk_core register
+(``u_log.stage_entry[145]$_DFF_P_/CLK``) has a late arrival 1.7 ps before
+ours, read in a session on the FF parasitics of signoff_04. The drain and register budgets count
+from drain_clk and reg_clk at their pins, since those clocks reach no
+register.
+
+Check of the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-views`` times the routed block at SS and FF with the SPEF and
+the constraints that each model was written from, and compares the model
+with it. It covers one input and one output of each interface (m2s_req_valid
+and s2m_ndr_tag[0], ha_fence_done_valid and ha_req_addr[45],
+sf_rsp_vector[0] and sf_req_valid, drain_ready and drain_data[511],
+reg_addr[2] and reg_ack), both forwarded clocks, the clock tree paths and
+the minimum period of clk_core. Outputs are read at 4 fF. A model figure
+more than 1 ps from the block's fails. It also compares the LEF with the
+routed DEF (size, outline, obstructions, pins, the edge of each port group
+and supply pins), the model's pins with the LEF's, and the standalone
+constraints for any ``source``, helper call or path of the build machine.
+
+On this layout all 102 figures agree within 0.9 ps, and every other item
+passes. The check fails on a Liberty with one setup value moved by 20 ps, on
+an FF model written in a session with both corners loaded (whose minimum
+period is the SS one), on the layout tool's own abstract (which obstructs
+the notch), on a LEF with one pin moved by 48 nm, and on the project's own
+mode file in place of a standalone one.

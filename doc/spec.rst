@@ -523,8 +523,11 @@ The plan's first example, made before synthesis, assumes about 7,300 um2 of
 cells (50,000 cells at about 0.15 um2 each). That gives A of about
 27,800 um2 and, with a 120 um south arm, a bounding box of 190 x 170 um with
 a 90 x 50 um notch. The south arm is then 190 x 120 um and the upper arm
-100 x 50 um. The outline we build comes from the first synthesized area, and
-its figures are recorded in the README and in runs/.
+100 x 50 um. These steps were last run on the synthesized area of the
+sized tracker (CT_DEPTH 32, 7,171 um2 of cells), and gave a bounding box of
+190.350 x 173.340 um with a 90.180 x 51.030 um notch. The flow now takes
+that outline and every pin position as stated numbers, so that a netlist
+change moves neither (runs/freeze.rst).
 
 The six log banks form five columns in one row across the south arm. The two
 256x64 banks are stacked into one 84 um column (CM). The banks' pins are all

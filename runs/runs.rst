@@ -182,3 +182,30 @@ bounding box.
      - 9 tracks in the last global-route pass
      - 1,734 (notch only)
      - 18,827 um2
+   * - eco_01
+     - 26e1891
+     - routed, ECO stage; sign-off slack, clocks, electrical
+     - +131.5
+     - 0
+     - +6.4 (FF)
+     -
+     - 1,734 (notch only)
+     -
+   * - route_11
+     - 38ea49d
+     - routed; notch pin trial, DRC deck read
+     - +43.5 (trial), +116.9
+     - 0
+     - +5.9 (trial)
+     -
+     - 0 (trial), 1,734
+     -
+   * - signoff_04
+     - 26bf5e3
+     - whole sign-off from a clean checkout, SIGNOFF PASS, own checks pass
+     - +66.2
+     - 0
+     - +9.0 (FF, both modes)
+     - 0
+     - 1,734 (notch only)
+     - 17,587 / 55.0 %
