@@ -1063,9 +1063,13 @@ Checks of our own
 - clock insertion delay, skew and the arrival at every crossing register
   pair on the routed layout at SS
 - the floorplan and scan targets of the placed design and the flow's
-  settings (utilization, keep-outs, pin sides, macro orientation, chains,
-  routing layers)
+  settings (stated outline and pin table, utilization, keep-outs, pin sides,
+  macro orientation, chains, routing layers)
 - the SLVT share of cells
+- the router's marker reports, in which any marker other than those the
+  router puts at the notch pins fails
+- the hand-off views against the routed block (timing model arcs at SS and
+  FF, LEF pins against the DEF, standalone constraints)
 - clock slew at every clock-tree pin at each corner and mode, if the
   constraints limit the slew on clock paths
 
