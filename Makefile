@@ -31,13 +31,13 @@ include $(wildcard scripts/checks.mk)
 
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command on the sources, the flow through placement, the equivalence of
-# the placed netlist with the RTL, the early sign-off of the placed design, and the project's own
-# floorplan, scan and cell-mix checks. Each step stops the run when it fails.
+# the placed netlist with the RTL, the early sign-off of the placed design, the project's own
+# floorplan, scan and cell-mix checks, and the bench in four states. Each step stops the run when it fails.
 CI_DIR ?= $(BUILD)/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: check check-function check-early check-equivalence
-check: check-function place check-equivalence check-early check-floorplan dft-checks
+check: check-function bench-4state place check-equivalence check-early check-floorplan dft-checks
 	@echo "CHECK PASS"
 
 check-function:

@@ -1060,6 +1060,9 @@ Checks of our own
 
 - a scan shift simulation through every chain in shift mode
 - a four-state simulation in which no control output is unknown after reset
+- every bench run on the RTL in the four-state simulator, with the kit's
+  cell models and 10 ps on each flop output (``make bench-4state``; with
+  ``SEEDS=20`` each run at seeds 1 to 20)
 - clock insertion delay, skew and the arrival at every crossing register
   pair on the routed layout at SS
 - the floorplan and scan targets of the placed design and the flow's

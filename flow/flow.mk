@@ -199,7 +199,8 @@ SIGNOFF_FLAGS ?=
 signoff: $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/bise_route.jpg
 	status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco clock-report shift-report check-floorplan route-markers || status=1; \
-	$(MAKE) dft-checks DFT_DB=$(PNR_DIR)/8_eco.odb || status=1; exit $$status
+	$(MAKE) dft-checks DFT_DB=$(PNR_DIR)/8_eco.odb || status=1; \
+	$(MAKE) bench-4state || status=1; exit $$status
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(PNR_DIR)/3_place.odb

@@ -14,7 +14,7 @@ XCHECK_DESIGN ?= $(DFT_NETLIST)
 MIX_DB ?= $(DFT_DB)
 SLVT_LIMIT ?= 28
 
-.PHONY: dft-checks scan-shift xcheck cell-mix
+.PHONY: dft-checks scan-shift xcheck cell-mix bench-4state
 
 # The first two write the same netlist, so they run one after the other.
 .NOTPARALLEL: dft-checks
@@ -65,3 +65,22 @@ cell-mix:
 	    $(PNR_EXE) -no_init -exit scripts/cell_mix.tcl > $(DFT_DIR)/cell_mix.log 2>&1 \
 	    || { tail -3 $(DFT_DIR)/cell_mix.log; exit 1; }
 	@tail -1 $(DFT_DIR)/cell_mix.log
+
+# FOUR-STATE BENCH
+# Every bench run of the design file on the RTL, in four states with the cell-model copies. SEEDS=N runs
+# each at seeds 1 to N in place of its own seed.
+BENCH4_DIR ?= $(DFT_DIR)/bench_4state$(if $(SEEDS),_seeds)
+SEEDS ?=
+
+bench-4state:
+	$(if $(value SIM_NETLIST_RUN),,@echo "FAIL: no simulator command (tools/sim.mk)"; exit 1)
+	rm -rf $(BENCH4_DIR)/logs
+	$(PYTHON) scripts/bench_4state.py prepare --design-json design.json --rtl-list $(RTL_LIST) \
+	    --cell-models $(CELL_MODEL_DIR) --macro-models $(MACRO_MODELS) $(if $(SEEDS),--seeds $(SEEDS)) \
+	    --out $(BENCH4_DIR)
+	mkdir -p $(BENCH4_DIR)/logs
+	while read -r name plusargs; do \
+	    status=0; $(call SIM_NETLIST_RUN,bise_tb,$(BENCH4_DIR)/files.f,$(BENCH4_DIR)/logs/$$name.log,$$plusargs) \
+	        || status=$$?; echo $$status > $(BENCH4_DIR)/logs/$$name.log.status; \
+	done < $(BENCH4_DIR)/runs.txt
+	$(PYTHON) scripts/bench_4state.py report --out $(BENCH4_DIR) --report $(BENCH4_DIR)/report.txt
