@@ -238,3 +238,32 @@ fixes are rules of the specification and the interface.
        and its address is in the region, whatever the walk's progress.
      - test=review_cases (unwalked and retired lines logged, outside lines
        not)
+
+Bench review
+------------
+
+After release 1.0 the testbench was reviewed against the specification's own
+verification rules. Each gap below is a check that can fail, run by the
+sign-off command on the RTL and on both netlists, and every run also passes in
+the four-state simulator (``make bench-4state``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * -
+     - gap
+     - outcome
+     - covered by
+   * - B4
+     - In the four-state simulator, with the kit's cell models and 10 ps on
+       each flop output, the port check 10 ps after rst_core_n falls failed in
+       four runs, while the two-state simulator and both netlists passed.
+     - The clear reaches the ports through the reset synchronizer's flop, so
+       the ports go idle exactly 10 ps after the fall in that simulation, and
+       the check raced that change. Neither a design nor a simulator fault.
+       The check now comes 40 ps after the fall and still ahead of the next
+       rising clk_core edge, which it confirms, so it still shows that the
+       ports go idle without a clock edge.
+     - test=resets, test=reset_min, test=clock_ratio, test=review_cases;
+       ``make bench-4state``
