@@ -894,6 +894,18 @@ answer each BISnp 12 cycles after its transfer. The other runs keep these
 latencies unless their row below says otherwise, and the runs with background
 traffic draw the ready patterns of the neighbours at random.
 
+In the runs whose row says so, some owners hold the snooped line modified and
+answer as the host rule of the interface asks. Such an owner sends MemWr on
+m2s_rwd 1 to 8 cycles after the BISnp, ahead of its other RwD, and its BIRspI
+1 to 8 cycles after the home agent has completed that MemWr. The bench's home
+agent completes it 2 to 20 cycles after accepting it on ha_rwd. An owner with
+its own request to the line outstanding answers with BIConflict as before and
+writes nothing back. Every such writeback must leave on ha_rwd, must be certain
+to be logged at its transfer, must drain with its address, host, epoch and
+data, and must come before its BIRspI. The line cannot retire before that
+BIRspI, so a line that drains with the epoch in which it was snooped shows
+that the epoch closed after the MemWr was logged.
+
 Bench runs
 ~~~~~~~~~~
 
@@ -912,7 +924,8 @@ each run adds to that.
      - findings
    * - test=workload
      - A 1,100-line epoch at the latencies above, in which each host owns
-       each line with a chance of 40 in 256. Requests come in half of the
+       each line with a chance of 40 in 256 and holds it modified with a
+       chance of 64 in 256. Requests come in half of the
        cycles, mostly to lines outside the region, a MemWr into the region
        is offered in each cycle, and random BIConflicts come in between. The
        drain is held off until just before the measuring window, so that the
@@ -922,6 +935,22 @@ each run adds to that.
        ``FIGURE writebacks_per_cycle`` and
        ``FIGURE drain_lines_per_mem_cycle``. Its activity is used for the
        power estimate.
+
+       The writebacks of modified owners are the engine's main case, so they
+       are part of the measured traffic. They take the place of independent
+       MemWr on m2s_rwd, which is limited by the log to one logged line every
+       two cycles either way, so the logged and drained figures keep their
+       meaning. About 0.25 answers per cycle need half of that rate, and a
+       line with a modified owner keeps its entry longer, but at 2.5 owners
+       per line the table still turns over fast enough for one BISnp per
+       cycle. In seeds 1 to 20 about half of the 1,024 lines logged in the
+       window are answers and the figures stay at 1.000, 0.500 and 1.000. The
+       run fails unless at least a quarter of those lines are answers. The
+       answers share m2s_birsp, so most BIRsp reach the engine 12 to 23
+       cycles after their BISnp instead of 12 or 13, and those after a
+       writeback up to about 50. Because answers go on until the epoch
+       closes, the run logs about 150 lines more than it did without them
+       (1,232 at seed 1), which the power estimate sees.
      - R13
    * - test=resets
      - Background traffic on all channels with random ready patterns, in
@@ -1028,6 +1057,14 @@ each run adds to that.
        of writebacks to an unwalked line, a retired line, the lines just
        outside the region, a non-MemWr, a MemWr with LOG_EN clear and a MemWr
        after the close, only the first two may be logged.
+
+       host_answers_before_writeback follows, in three two-line epochs. With
+       host 1 holding B modified and its MemWr completed 60 to 80 cycles
+       after ha_rwd, STATUS must show the epoch open while host 1 waits, and
+       B must drain with its epoch. In the replay, host 1's BIRspI is
+       transferred first and the MemWr only after the close, and it must
+       reach ha_rwd unlogged, with CNT_LOGGED unchanged. With A still waiting
+       for host 2, a MemWr to B after B retired must be logged.
      - R1, case 1, case 2, case 3, case 4, case 5, case 6
    * - test=walk_race
      - Requests to a line around its snoop-filter read. In sixteen one-line
@@ -1050,8 +1087,8 @@ each run adds to that.
        BISnp, and 24 accesses run back to back.
      -
 
-All counterexamples of the protocol models but one are replayed in these
-runs, as listed under Counterexamples as bench cases. The testbench also runs
+All counterexamples of the protocol models are replayed in these runs, as
+listed under Counterexamples as bench cases. The testbench also runs
 on the synthesized and the final netlists, from random start states and from
 all ones, and the resets are tested there from those starts.
 
@@ -1332,9 +1369,10 @@ Counterexamples as bench cases
 
 Each counterexample is written out as a case under ``tests/cases`` in the
 order the model found it, with the outcome of the fix that the testbench
-must check. The cases are replayed in the bench runs named below. The
-bench hosts do not write back a line in answer to a BISnp, so
-host_answers_before_writeback has no bench run.
+must check. The cases are replayed in the bench runs named below.
+host_answers_before_writeback is replayed with a host that breaks the host
+rule, and the bench hosts that keep the rule write back in answer to a BISnp
+in the workload.
 
 .. list-table::
    :header-rows: 1
@@ -1396,7 +1434,9 @@ host_answers_before_writeback has no bench run.
        tracker. The bench link model must keep pending high until the
        transfer.
    * - host_answers_before_writeback
-     - none
+     - review_cases, workload
      - Host 1 holds B dirty, sends MemWr B and at once BIRspI. B retires,
-       the epoch closes and the MemWr arrives unlogged. The bench host model
-       must wait for its MemWr completion before answering.
+       the epoch closes and the MemWr arrives unlogged. The engine is right
+       not to log it, and it must still reach the home agent. The bench
+       hosts wait for the completion of their MemWr before answering, so
+       their MemWr is logged.
