@@ -267,3 +267,16 @@ the four-state simulator (``make bench-4state``).
        ports go idle without a clock edge.
      - test=resets, test=reset_min, test=clock_ratio, test=review_cases;
        ``make bench-4state``
+   * - B5
+     - The bench hosts answered every BISnp with BIRspI alone, so no
+       writeback from a snooped owner, the engine's main case, ever passed
+       through the log, and the protocol model's
+       host_answers_before_writeback case had no bench run.
+     - Hosts that write back in answer to a BISnp: an owner that holds the
+       line modified sends MemWr and answers after the home agent has
+       completed it, and each such line must leave on ha_rwd and drain with
+       its epoch. The host_answers_before_writeback replay lets the BIRspI
+       overtake the MemWr, and the MemWr after the close must reach the home
+       agent unlogged. No design fault was found.
+     - test=workload (hosts that write back in answer to a BISnp);
+       test=review_cases (host_answers_before_writeback replay)
