@@ -114,7 +114,9 @@ Reset effects
      - 2 clk_reg cycles (8 clk_core cycles)
 
 The derivation of the minimum lengths is in the specification. While
-rst_core_n is low every port is idle. While the synchronized rst_mem_n is
+rst_core_n is low every port is idle. The ports go idle without a clock edge,
+once the fall has passed the clear of the reset synchronizer and the reset
+network behind it. While the synchronized rst_mem_n is
 active, drain_valid is low. While the synchronized rst_reg_n is active,
 reg_ack is low and a pending request is dropped; the requester must present
 it again. A transfer in the first cycle after a reset ends is accepted
