@@ -238,3 +238,18 @@ fixes are rules of the specification and the interface.
        and its address is in the region, whatever the walk's progress.
      - test=review_cases (unwalked and retired lines logged, outside lines
        not)
+   * - 7
+     - A bank enabled outside its reads and writes. With one data bank's chip
+       enable held at 1, that bank reads in every idle cycle. No port
+       changes, so the bench passed and the sign-off mutant check kept it as
+       a survivor.
+     - M
+     - The specification states that the six banks are enabled together, only
+       to write a logged line or to read one for the drain. The SRAM models
+       count each bank's enabled edges, and the bench checks the rule from
+       them.
+     - every run; test=drain_reset and test=review_cases (lines read again
+       after rst_mem_n)
+
+Row 7 was added in release 1.1 from the sign-off mutant check, not from a
+review of the plan.

@@ -240,6 +240,13 @@ line and the second, which ends on a clk_mem edge, reads one line for the
 drain. This gives one logged writeback every two core cycles and one drained
 line per clk_mem cycle. RwD that is not logged passes at one per core cycle.
 
+The six banks are enabled together, and only in the cycles that use them:
+the first cycle of a slot that writes a logged line and the second cycle of
+a slot that reads a line for the drain. Each line is read once, and
+again only if a drain reset finds it read but not transferred (see "Minimum
+lengths"). In every other cycle the banks are idle, so an engine with nothing
+to log or drain enables no bank.
+
 Each line has eight SEC-DED (72,64) words. The data goes to the four
 256x128 banks, the 64 check bits to one 256x64 bank, and a 64-bit metadata
 word to the other:
@@ -901,8 +908,20 @@ The testbench has twelve runs, named by their plusargs. In all of them the
 monitors also check that a payload holds until its transfer, that drain and
 register outputs change only at drain_clk and reg_clk edges, that both
 divided clocks start in phase after each rst_core_n, that no control output
-is unknown after reset and that scan_out stays low. The table gives what
-each run adds to that.
+is unknown after reset and that scan_out stays low. The SRAM models count
+each bank's enabled edges and writes, and from these the monitors check the
+banks' enable rule of "Log and drain" in every run:
+
+- all six banks are enabled and written at the same edges, and no chip or
+  write enable is unknown at an edge;
+- every line transferred on the drain port was read, and from a point where
+  the log was empty no line is read before it is written, unless a drain
+  reset came after that point;
+- once every accepted RwD has been forwarded and every logged line drained
+  for more than four core cycles, no bank is enabled and the banks have
+  written exactly the lines drained.
+
+The table gives what each run adds to that.
 
 .. list-table::
    :header-rows: 1
