@@ -268,6 +268,17 @@ the four-state simulator (``make bench-4state``).
      - test=resets, test=reset_min, test=clock_ratio, test=review_cases;
        ``make bench-4state``
    * - B5
+     - A bank enabled outside its reads and writes. With one data bank's chip
+       enable held at 1, that bank reads in every idle cycle. No port changes,
+       so the bench passed and the sign-off mutant check kept it as a
+       survivor.
+     - The specification now states that the six banks are enabled together,
+       only to write a logged line or to read one for the drain. The SRAM
+       models count each bank's enabled edges, and the bench checks the rule
+       from them. The mutant is caught (30 of 30).
+     - every run; test=drain_reset and test=review_cases (lines read again
+       after rst_mem_n)
+   * - B6
      - The bench hosts answered every BISnp with BIRspI alone, so no
        writeback from a snooped owner, the engine's main case, ever passed
        through the log, and the protocol model's
