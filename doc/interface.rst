@@ -242,7 +242,8 @@ Rules for the hosts, as the protocol model needs them:
 
 - A host answers a BISnp only after its own writeback of that line has been
   completed, so that the writeback reaches the engine while the line is
-  still under back-invalidate and is logged.
+  still under back-invalidate and is logged. The home agent completes a
+  MemWr only after it has accepted it on ha_rwd.
 - A host does not write back or evict a line while its own request to that
   line is outstanding.
 
@@ -689,7 +690,11 @@ Register map
      - bits 15:0 corrected lines, bits 31:16 uncorrectable lines
 
 Bits 0 to 3 of STATUS are live, so STATUS reads 0x0000_0004 (LOG_EMPTY)
-after reset. Bits that the table does not name read 0 and ignore writes.
+after reset. LOG_EMPTY and LOG_FULL count the lines written to the log banks.
+A logged RwD waits in the input stage for its write slot, so while the log
+has room it counts from at most 8 core cycles after its transfer (up to
+three RwD ahead of it at one write slot of two cycles, and the alignment of
+the slot). Bits that the table does not name read 0 and ignore writes.
 
 Counters are 32 bits, wrap, and are cleared only by rst_core_n. A write to a
 read-only register is acknowledged and ignored.
