@@ -120,6 +120,16 @@ reg_ack is low and a pending request is dropped; the requester must present
 it again. A transfer in the first cycle after a reset ends is accepted
 normally.
 
+A reset ends at the first edge of its domain's clock that samples the domain
+out of reset, which for rst_core_n is the first edge of drain_clk and
+reg_clk, and for rst_mem_n and rst_reg_n, behind their two synchronizer
+flops, the third edge of drain_clk or reg_clk after the input rises (they act
+from the third edge after it falls, for an input that changes clear of the
+edges). Ready, valid and reg_ack outputs are still low at that edge, so the
+first cycle after a reset is the one that ends at the next edge, while a
+reg_req sampled at the end edge already counts as the first sample of its
+request.
+
 After rst_core_n the engine cannot tell whether BISnp that it sent before the
 reset are still unanswered. It therefore discards every BIRsp and keeps the
 walker stopped until m2s_birsp_pending has been seen low once (see the BIRsp
