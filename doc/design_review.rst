@@ -238,3 +238,38 @@ fixes are rules of the specification and the interface.
        and its address is in the region, whatever the walk's progress.
      - test=review_cases (unwalked and retired lines logged, outside lines
        not)
+   * - 7
+     - A request, RwD, BIConflict or BIRsp offered as rst_core_n ends, or a
+       register request or drain line around the end of rst_reg_n or
+       rst_mem_n, is taken while its domain is still cleared and lost, or is
+       refused in the first cycle after the reset. The plan did not say
+       which edge ends a synchronized reset.
+     - S
+     - The interface gives the edge that ends each reset, the first divided
+       edge for rst_core_n and the third drain_clk or reg_clk edge after the
+       input rises for the others. Ready, valid and reg_ack are still low at
+       it, and the next cycle is the first after the reset.
+     - test=resets, test=reset_min (transfers offered at the end edge and in
+       the cycle after it); monitors in every run
+   * - 8
+     - rst_reg_n falls while a register request waits for its ack. An ack
+       for the dropped request, or a request presented again that is lost,
+       acknowledged twice or taken while the domain is cleared, gives the
+       requester a wrong value or loses a write.
+     - S
+     - A request not acknowledged by the edge where the synchronized
+       rst_reg_n acts is dropped, reg_ack stays low until the second edge
+       after the reset ends, and the requester presents the request again.
+     - test=registers (writes and CTRL reads dropped and presented again);
+       test=resets, test=reset_min
+   * - 9
+     - The snoop filter answers each read 3 cycles after it, so a walker
+       fault that shows only with many reads waiting, with answers back to
+       back after a long gap or behind a stalled sf_req, goes unseen.
+     - M
+     - Random answer delays with back-to-back answers and long gaps, and
+       random sf_req_ready stalls, with every line of each region checked.
+     - test=release (last two epochs and the release chains)
+
+Rows 7 to 9 are claims of the first verification plan that no bench run made
+before release 1.1. The case of each is what the runs would have missed.

@@ -901,7 +901,13 @@ The testbench has twelve runs, named by their plusargs. In all of them the
 monitors also check that a payload holds until its transfer, that drain and
 register outputs change only at drain_clk and reg_clk edges, that both
 divided clocks start in phase after each rst_core_n, that no control output
-is unknown after reset and that scan_out stays low. The table gives what
+is unknown after reset and that scan_out stays low. They also check the end
+of every reset as the interface document, section "Reset effects", states
+it. After rst_core_n the ports stay idle up to the edge where it ends, and in
+the next cycle the engine offers nothing and takes every input offered.
+reg_ack and drain_valid stay low from the edge after their synchronized reset
+acts to the edge after it ends, and no ack comes sooner than two reg_clk
+edges after its request was first sampled out of reset. The table gives what
 each run adds to that.
 
 .. list-table::
@@ -925,15 +931,22 @@ each run adds to that.
      - R13
    * - test=resets
      - Background traffic on all channels with random ready patterns, in
-       which each reset is asserted alone from a random core phase.
-       rst_reg_n (3 clk_reg cycles) falls during a register read, after
-       region writes and an ignored START, and the register domain must
-       come back at its reset values while the epoch goes on. rst_mem_n
-       (6 clk_mem cycles) falls while lines wait in the drain. rst_core_n
-       (5 clk_core cycles) falls with BISnp outstanding, their late BIRsp
-       must be discarded, and a request, an RwD, a BIConflict and a register
-       read issued during the reset must be taken after it. Once
-       m2s_birsp_pending has fallen, a new epoch must run to its close.
+       which each reset is asserted alone from a random core phase and the
+       ports of its domain are offered a transfer at the edge where it ends
+       and in the cycle after. rst_reg_n (3 clk_reg cycles) falls as a
+       register read is raised, after region writes and an ignored START.
+       The read must get no ack, is presented again in the last cycle of the
+       reset and must complete once with the right count, and the register
+       domain must come back at its reset values while the epoch goes on.
+       rst_mem_n (6 clk_mem cycles) falls while lines wait in the drain and
+       ends with drain_ready high. rst_core_n (5 clk_core cycles) falls with
+       BISnp outstanding, whose answers the hosts keep back, and every
+       neighbour is ready across its end. A request, an RwD, a BIConflict and
+       a late BIRsp wait during it and must be taken in the first cycle
+       after it, the request on ha_req from the third edge after and the
+       BIRsp discarded, and a register read issued during the reset must be
+       taken after it. Once m2s_birsp_pending has fallen, a new epoch must
+       run to its close.
      - R11, case 3, case 4, case 5
    * - test=reset_min
      - 32 rounds of traffic at random rates, with host latencies of 6 to 20
@@ -941,9 +954,14 @@ each run adds to that.
        rst_reg_n or all three at once, each for 2 cycles of its own clock,
        from one of the eight core cycles after a clk_reg edge, so that each
        kind of reset meets each phase. Drain resets come with the drain
-       stopped or at 60 %, and REGION_LINES is written before register
-       resets. LINES, EPOCH and CTRL are read after each reset, and the
-       engine must end quiet with the log drained.
+       stopped or at 60 % and end with drain_ready high, and REGION_LINES
+       is written before register resets. A register read raised as
+       rst_reg_n falls is dropped and presented again in the last cycle of
+       the reset, the first after it or the second, by phase. Block resets
+       end with every neighbour ready, and a request, an RwD, a BIConflict
+       and, where one is on its way, a late BIRsp offered across the end.
+       LINES, EPOCH and CTRL are read after each reset, and the engine must
+       end quiet with the log drained.
      - R11, case 5
    * - test=clock_ratio
      - Six block resets of 2 to 9 cycles from random points of a clk_core
@@ -978,7 +996,13 @@ each run adds to that.
        send requests after the last release has left and after the entry
        must be free. CNT_HELD must grow by the held requests alone, and at
        least 500 misses must have been timed, each on ha_req from the third
-       edge after its transfer.
+       edge after its transfer. From the seventh epoch through the chains
+       the snoop filter answers each read up to 100 cycles after it is due,
+       half of them at once so that waiting answers go back to back, and
+       holds sf_req_ready low for 1 to 61 cycles at random, and every line
+       of each closed region must have been read and answered. The first six
+       epochs keep 3 cycles, since their alternation check counts only the
+       requests known to be held.
      - R5, case 2
    * - test=birsp_errors
      - Unexpected BIRsp while the expected answers are held back: a BIRspS,
@@ -1047,7 +1071,11 @@ each run adds to that.
        on the sticky bits. An empty region closes at once. START during an open
        epoch is ignored and sets START_IGNORED, and region writes during an
        epoch wait for the next one. A new SNP_OPCODE applies to the following
-       BISnp, and 24 accesses run back to back.
+       BISnp, and 24 accesses run back to back. Last, six accesses raised as
+       rst_reg_n falls for 2 or 3 clk_reg cycles are dropped and presented
+       again in the last cycle of the reset, the first after it or the
+       second. Writes of REGION_LINES, REGION_BASE_LO and ECC_INJECT must
+       then read back, and CTRL must read 000000C2.
      -
 
 All counterexamples of the protocol models but one are replayed in these
