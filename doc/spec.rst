@@ -999,7 +999,7 @@ each run adds to that.
        edge after its transfer. From the seventh epoch through the chains
        the snoop filter answers each read up to 100 cycles after it is due,
        half of them at once so that waiting answers go back to back, and
-       holds sf_req_ready low for 1 to 61 cycles at random, and every line
+       holds sf_req_ready low for 1 to 60 cycles at random, and every line
        of each closed region must have been read and answered. The first six
        epochs keep 3 cycles, since their alternation check counts only the
        requests known to be held.
