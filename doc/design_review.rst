@@ -255,6 +255,46 @@ the four-state simulator (``make bench-4state``).
      - gap
      - outcome
      - covered by
+   * - B1
+     - The bench hosts answered every BISnp with BIRspI alone, so no
+       writeback from a snooped owner, the engine's main case, ever passed
+       through the log, and the protocol model's
+       host_answers_before_writeback case had no bench run.
+     - Hosts that write back in answer to a BISnp: an owner that holds the
+       line modified sends MemWr and answers after the home agent has
+       completed it, and each such line must leave on ha_rwd and drain with
+       its epoch. The host_answers_before_writeback replay lets the BIRspI
+       overtake the MemWr, and the MemWr after the close must reach the home
+       agent unlogged. No design fault was found.
+     - test=workload (hosts that write back in answer to a BISnp);
+       test=review_cases (host_answers_before_writeback replay)
+   * - B2
+     - No run offered a transfer as a reset ends, so a request, RwD,
+       BIConflict or BIRsp offered as rst_core_n ends, or a register request
+       or drain line around the end of rst_reg_n or rst_mem_n, could be taken
+       while its domain is still cleared, or be refused in the first cycle
+       after the reset. The interface did not say which edge ends a
+       synchronized reset.
+     - The interface now gives the edge that ends each reset: the first
+       divided clock edge for rst_core_n, the third drain_clk or reg_clk edge
+       after the input rises for the others. Ready, valid and reg_ack are
+       still low at it, and the next cycle is the first after the reset. The
+       monitors check it in every run, and transfers are offered at the end
+       edge and in the cycle after it. No design fault was found.
+     - test=resets, test=reset_min; monitors in every run
+   * - B3
+     - No run dropped a register request with rst_reg_n and presented it
+       again, and the snoop filter always answered 3 cycles after each read,
+       so a walker fault that shows only with reads waiting, answers back to
+       back after a long gap or a stalled sf_req went unseen.
+     - A request not acknowledged by the edge where the synchronized
+       rst_reg_n acts must get no ack, and the same request presented again
+       completes (writes read back, CTRL reads 000000C2). The snoop filter
+       answers up to 100 cycles late, often back to back, and holds
+       sf_req_ready low for 1 to 4 or 21 to 60 cycles, with every line of
+       each region checked. No design fault was found.
+     - test=registers (dropped requests); test=release (last two epochs and
+       the release chains)
    * - B4
      - In the four-state simulator, with the kit's cell models and 10 ps on
        each flop output, the port check 10 ps after rst_core_n falls failed in
@@ -278,16 +318,3 @@ the four-state simulator (``make bench-4state``).
        from them. The mutant is caught (30 of 30).
      - every run; test=drain_reset and test=review_cases (lines read again
        after rst_mem_n)
-   * - B6
-     - The bench hosts answered every BISnp with BIRspI alone, so no
-       writeback from a snooped owner, the engine's main case, ever passed
-       through the log, and the protocol model's
-       host_answers_before_writeback case had no bench run.
-     - Hosts that write back in answer to a BISnp: an owner that holds the
-       line modified sends MemWr and answers after the home agent has
-       completed it, and each such line must leave on ha_rwd and drain with
-       its epoch. The host_answers_before_writeback replay lets the BIRspI
-       overtake the MemWr, and the MemWr after the close must reach the home
-       agent unlogged. No design fault was found.
-     - test=workload (hosts that write back in answer to a BISnp);
-       test=review_cases (host_answers_before_writeback replay)
