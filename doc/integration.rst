@@ -14,7 +14,9 @@ register map is in its section "Register map". The design, its sizes and its
 floorplan are in *Burgasa-BISE specification*.
 
 Figures in these notes are from run signoff_04 (commit 26bf5e3) and from
-``make handoff`` on that layout, unless a row names another source.
+``make handoff`` on that layout, unless a row names another source. Release
+1.1 keeps that layout. Its workload gives 69.5 mW (signoff_05, commit
+48f3c74), and every other figure here is unchanged.
 
 Outline
 -------
@@ -412,7 +414,7 @@ it, so the parent's grid gets what the chip budget leaves after 2%.
    * - unused part of the block's 2 % share
      - 0.84 % (5.9 mV) on VDD
    * - power on the sustained workload, TT, func mode
-     - 68.6 mW, of which 53.3 mW in the nine macros (estimate)
+     - 69.5 mW, of which 53.3 mW in the nine macros (estimate)
    * - leakage at TT
      - 1.2 mW
 

@@ -218,3 +218,12 @@ bounding box.
      - 0
      - 1,734 (notch only)
      - 17,587 / 55.0 %
+   * - signoff_05
+     - 48f3c74
+     - whole sign-off of the release 1.1 bench on the release 1.0 layout, SIGNOFF PASS, own checks pass
+     - +66.2
+     - 0
+     - +9.0 (FF, both modes)
+     - 0
+     - 1,734 (notch only)
+     - 17,587 / 55.0 %

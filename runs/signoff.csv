@@ -1,6 +1,6 @@
 name,figure,value
 bise,bench_bisnp_per_cycle,1
-bise,bench_cycles,3252
+bise,bench_cycles,3280
 bise,bench_drain_lines_per_mem_cycle,1
 bise,bench_host_reply_cycles,12
 bise,bench_snoop_filter_cycles,3
@@ -13,7 +13,7 @@ bise,exceptions,10
 bise,hold_slack_ns,0.009042
 bise,max_delays_ns,11.25
 bise,period_ns,1.25
-bise,power_mw,68.5948
+bise,power_mw,69.4665
 bise,setup_slack_ns,0.06621
 bise,synth_cells,44139
 bise,timed_endpoints,55459
