@@ -227,3 +227,12 @@ bounding box.
      - 0
      - 1,734 (notch only)
      - 17,587 / 55.0 %
+   * - release_1_1
+     - 3b376ac
+     - release run from a clean checkout, SIGNOFF PASS with the release bars, own checks and views pass
+     - +66.2
+     - 0
+     - +9.0 (FF, both modes)
+     - 0
+     - 1,734 (notch only)
+     - 17,587 / 55.0 %
