@@ -245,7 +245,8 @@ Bench review
 After release 1.0 the testbench was reviewed against the specification's own
 verification rules. Each gap below is a check that can fail, run by the
 sign-off command on the RTL and on both netlists, and every run also passes in
-the four-state simulator (``make bench-4state``).
+the four-state simulator (``make bench-4state``), at seeds 1 to 20 as well
+(``runs/bench_1_1.rst``). No gap hid a design fault.
 
 .. list-table::
    :header-rows: 1
