@@ -1,5 +1,8 @@
+# LAYOUT CONSTRAINTS
+# The one layout of both grades is built and closed at the faster one, 1 GHz.
 set constraints [file dirname [info script]]
-
+set core_period 1000
+source $constraints/grade.sdc
 source $constraints/clocks.sdc
 
 # LAYOUT MODE

@@ -1,5 +1,5 @@
 # CORE CLOCK
-create_clock -name clk_core -period 1250 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 
 # DIVIDED CLOCKS
 # Both dividers are clock gates on the root clock, so clk_mem and clk_reg are generated on the gate
@@ -18,7 +18,7 @@ create_generated_clock -name reg_clk -source [get_pins u_clkrst.u_reg_gate.u_cel
     -master_clock clk_reg -divide_by 1 [get_ports reg_clk]
 
 # UNCERTAINTY
-set_clock_uncertainty -setup 40 [get_clocks clk_core]
-set_clock_uncertainty -setup 80 [get_clocks {clk_mem drain_clk}]
-set_clock_uncertainty -setup 160 [get_clocks {clk_reg reg_clk}]
-set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_mem clk_reg drain_clk reg_clk}]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
+set_clock_uncertainty -setup $mem_setup_uncertainty [get_clocks {clk_mem drain_clk}]
+set_clock_uncertainty -setup $reg_setup_uncertainty [get_clocks {clk_reg reg_clk}]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks {clk_core clk_mem clk_reg drain_clk reg_clk}]

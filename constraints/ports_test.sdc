@@ -5,7 +5,7 @@ set test_clock [at_mean_arrival clk_core]
 set test_inputs [get_ports {scan_en scan_in}]
 set test_outputs [get_ports scan_out]
 
-set_input_delay {*}$test_clock -max 500 $test_inputs
+set_input_delay {*}$test_clock -max $link_budget $test_inputs
 set_input_delay {*}$test_clock -min 0 $test_inputs
-set_output_delay {*}$test_clock -max 500 $test_outputs
+set_output_delay {*}$test_clock -max $link_budget $test_outputs
 set_output_delay {*}$test_clock -min 0 $test_outputs
