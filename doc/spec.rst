@@ -15,13 +15,17 @@ logged with SEC-DED into a 256-line staging log. The log drains to the DRAM
 controller front end. The ports and registers are specified in the document
 *Burgasa-BISE interface*, and this document does not repeat its rules.
 
-The block is one flat level. Its top module is ``bise``, built in ASAP7 for
-800 MHz with about 52,000 placed cells and nine SRAM macros. Its one sizing
-parameter is ``CT_DEPTH``, the number of conflict-table entries (32 planned,
-16 to 48 allowed).
+The block is one flat level. Its top module is ``bise``, built in ASAP7 with
+about 52,000 placed cells and nine SRAM macros, and binned at two speed
+grades, 800 MHz and 1 GHz. Its one sizing parameter is ``CT_DEPTH``, the
+number of conflict-table entries (32 planned, 16 to 48 allowed).
 
 Targets
 -------
+
+The block is one part, signed off at two speeds from the same layout (see
+"Speed grades"). Only the clocks and the macro power below differ between the
+grades, and every other target holds at both.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +33,9 @@ Targets
    * - item
      - target
    * - clocks
-     - clk_core 800 MHz, clk_mem 400 MHz (clk_core / 2), clk_reg 200 MHz
-       (clk_core / 4), clk_scan 100 MHz in shift mode only
+     - clk_core 800 MHz or 1 GHz by grade, clk_mem clk_core / 2 (400 or
+       500 MHz), clk_reg clk_core / 4 (200 or 250 MHz), clk_scan 100 MHz in
+       shift mode only
    * - corners
      - setup at SS 0.63 V 100 C, hold at SS and FF, 5% OCV on cells and nets,
        10% on the SRAM macros
@@ -54,8 +59,8 @@ Targets
    * - floorplan
      - L-shaped outline, 53% starting utilization, signals on M1 to M7
    * - static IR drop
-     - at most 2% per rail, with 4 mW per 256x128, 2.5 mW per 256x64 and
-       1.5 mW per two-port macro
+     - at most 2% per rail, with the macro power of each grade given under
+       "IR drop"
 
 The port budgets are in the section on sizes and margins below.
 
@@ -300,39 +305,41 @@ Clocking and modes
 
    * - clock
      - source
-     - period
-     - uncertainty (hold, setup)
+     - 800 MHz grade (period, setup uncertainty)
+     - 1 GHz grade (period, setup uncertainty)
      - use
    * - clk_core
      - port
-     - 1.25 ns
-     - 10 ps, 40 ps
+     - 1.25 ns, 40 ps
+     - 1.0 ns, 32 ps
      - core, CXL.mem channels, home agent, snoop filter, log banks
    * - clk_mem
      - divider gate on the root clock, every second edge
-     - 2.5 ns
-     - 10 ps, 80 ps
+     - 2.5 ns, 80 ps
+     - 2.0 ns, 64 ps
      - drain pipeline and drain port
    * - clk_reg
      - divider gate on the root clock, every fourth edge
-     - 5.0 ns
-     - 10 ps, 160 ps
+     - 5.0 ns, 160 ps
+     - 4.0 ns, 128 ps
      - register port and register state
    * - drain_clk
      - clk_mem forwarded on an output
-     - 2.5 ns
-     - 10 ps, 80 ps
+     - 2.5 ns, 80 ps
+     - 2.0 ns, 64 ps
      - reference for the drain port
    * - reg_clk
      - clk_reg forwarded on an output
-     - 5.0 ns
-     - 10 ps, 160 ps
+     - 5.0 ns, 160 ps
+     - 4.0 ns, 128 ps
      - reference for the register port
    * - clk_scan
      - port
-     - 10 ns
-     - 10 ps, 320 ps
+     - 10 ns, 320 ps
+     - 10 ns, 320 ps
      - scan shift only
+
+The hold uncertainty is 10 ps on every clock in both grades.
 
 Each divider is a clock gate on the root clock, enabled by a small counter on
 clk_core. Every edge of clk_mem and clk_reg is therefore an edge of clk_core,
@@ -341,8 +348,8 @@ analysis. A divided clock taken from a register output would rise after the
 core registers had updated in simulation, and every core-to-divided transfer
 would be off by one cycle. The constraints describe the gate outputs with
 ``create_generated_clock -edges``, {1 2 5} for clk_mem and {1 2 9} for
-clk_reg. The divided clocks are high for one clk_core phase (625 ps) of each
-period.
+clk_reg. The divided clocks are high for one clk_core phase of each period
+(625 ps at 800 MHz, 500 ps at 1 GHz).
 
 The counters are reset by the core reset. While it is active both gates are
 closed, so clk_mem, clk_reg and the forwarded clocks are low. The first
@@ -392,6 +399,33 @@ layout flow, in 16 chains, each within one clock tree so that no lockup latch
 is needed. The kit's scan flops have no asynchronous reset, so a flop with one
 gets a scan mux ahead of D and stays on its chain. Only the synchronizers and
 the divider counters are left off the chains, and the layout flow lists them.
+
+Speed grades
+~~~~~~~~~~~~
+
+The 800 MHz grade (clk_core 1.25 ns) and the 1 GHz grade (clk_core 1.0 ns)
+share one RTL and one layout. The layout is built and
+closed against the 1 GHz constraints, and the routed block is signed off
+under the configuration of each grade.
+
+Three things scale with the clk_core period:
+
+- the setup uncertainty, 3.2% of each period;
+- the port budgets, which keep their share of the period of their clock,
+  because the neighbours run at the same grade (see "Port budgets");
+- the macro power of the IR-drop analysis (see "IR drop").
+
+Every other target holds unchanged at both grades. This includes the clock
+insertion and skew limits, the SLVT share, the IR-drop limit, the routing
+layers and starting utilization, the request latency in core cycles and the
+throughput per cycle. The grade's top constraint file sets the clk_core
+period, and every other clock, uncertainty and port budget is derived from
+it. Shift mode is the same in both grades.
+
+The testbench counts in cycles and runs at the clk_core period of the grade
+under test, so its neighbour latencies are the same number of cycles in both
+grades. A host answers in a fixed time rather than a fixed number of cycles,
+and "Conflict-table depth" gives what that costs at 1 GHz.
 
 Resets
 ------
