@@ -711,8 +711,8 @@ The generation takes the 10 bits that the 16-bit BITag leaves. A stale BIRsp
 is taken for a current one only if its entry has been allocated a multiple of
 1,024 times since the BISnp it answers. An allocation lasts at least three
 core cycles even with a host that answers at once, so that needs an answer
-more than 3,072 core cycles (3.8 us) late. An answer delayed across
-rst_core_n is caught by m2s_birsp_pending instead.
+more than 3,072 core cycles late (3.8 us at 800 MHz, 3.1 us at 1 GHz). An
+answer delayed across rst_core_n is caught by m2s_birsp_pending instead.
 
 Log depth
 ~~~~~~~~~
@@ -720,9 +720,10 @@ Log depth
 Logging peaks at one line every two core cycles, which equals the drain rate
 of one line per clk_mem cycle, so the log grows only while drain_ready is
 low. At the peak logging rate, 256 lines absorb a drain stall of 512 core
-cycles (640 ns) before m2s_rwd_ready falls. 256 is the depth of the
-fakeram_256x128. The drain pipeline holds a few lines between rp and cp, and
-these count against the log until they are transferred.
+cycles (640 ns at 800 MHz, 512 ns at 1 GHz) before m2s_rwd_ready falls. 256
+is the depth of the fakeram_256x128. The drain pipeline holds a few lines
+between rp and cp, and these count against the log until they are
+transferred.
 
 Request-path budget
 ~~~~~~~~~~~~~~~~~~~
@@ -748,41 +749,81 @@ outside budget and the setup uncertainty. That time covers clock-to-output,
 the output buffer and the wire for an output, or the wire, the input buffer
 and setup for an input. The minimum delay outside is 0 in every case.
 
+The neighbours run at the same grade as the block, so each outside budget is
+a fixed share of the period of the clock it is timed against: 40% for the
+link layer, 44.8% for the home agent and the snoop filter, 50% for the drain
+port and 55% for the register port. Shift mode keeps 4,000 ps at clk_scan in
+both grades.
+
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
+     - grade
      - period (ps)
      - outside (ps)
      - uncertainty (ps)
      - inside (ps)
    * - m2s_*, s2m_*
      - clk_core
+     - 800 MHz
      - 1,250
      - 500
      - 40
      - 710
+   * -
+     -
+     - 1 GHz
+     - 1,000
+     - 400
+     - 32
+     - 568
    * - ha_*, sf_*
      - clk_core
+     - 800 MHz
      - 1,250
      - 560
      - 40
      - 650
+   * -
+     -
+     - 1 GHz
+     - 1,000
+     - 448
+     - 32
+     - 520
    * - drain_*
      - drain_clk
+     - 800 MHz
      - 2,500
      - 1,250
      - 80
      - 1,170
+   * -
+     -
+     - 1 GHz
+     - 2,000
+     - 1,000
+     - 64
+     - 936
    * - reg_*
      - reg_clk
+     - 800 MHz
      - 5,000
      - 2,750
      - 160
      - 2,090
+   * -
+     -
+     - 1 GHz
+     - 4,000
+     - 2,200
+     - 128
+     - 1,672
    * - every port, shift mode
      - clk_scan
+     - both
      - 10,000
      - 4,000
      - 320
@@ -791,9 +832,9 @@ and setup for an input. The minimum delay outside is 0 in every case.
 The ha and sf ports are the tightest, so their registers are placed at the
 pins. On the drain and register ports the data counts from the forwarded
 clock's pin, so any difference between the arrival of drain_clk at its pin
-and of clk_mem at the drain registers adds to or takes from the 1,170 ps.
-Every input is driven by BUFx4_ASAP7_75t_L and every output drives 4 fF in
-both modes.
+and of clk_mem at the drain registers adds to or takes from the 1,170 ps
+(936 ps at 1 GHz). Every input is driven by BUFx4_ASAP7_75t_L and every
+output drives 4 fF in both modes.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -850,38 +891,49 @@ IR drop
 ~~~~~~~
 
 The limit is 2% of the supply on each rail, 14 mV at the typical corner's
-0.7 V. The macros draw 25.5 mW:
+0.7 V. The macro power scales with the clocks, so the macros draw 25.5 mW at
+800 MHz and 31.875 mW at 1 GHz:
 
 .. list-table::
    :header-rows: 1
 
    * - macro
      - count
-     - mW each
-     - mW
+     - mW each, 800 MHz
+     - mW each, 1 GHz
+     - mW, 800 MHz
+     - mW, 1 GHz
    * - fakeram_256x128
      - 4
      - 4.0
+     - 5.0
      - 16.0
+     - 20.0
    * - fakeram_256x64
      - 2
      - 2.5
+     - 3.125
      - 5.0
+     - 6.25
    * - fakeregfile_32x46, fakeregfile_64x64
      - 3
      - 1.5
+     - 1.875
      - 4.5
+     - 5.625
 
-The six log banks put 21 mW (30 mA at 0.7 V) into about 120 x 84 um, which
-is the densest load in the block. The first grid still dropped most at the
-hold-queue macros of the north arm (3.95 %), where the arm had one M7 strap
-over each macro and two M9 straps in all; the north arm's macro grid and the
-denser M8 and M9 straps took the worst drop to 1.54 % (runs/route_09). We share the 14 mV out as about 4 mV in M8 and M9, 6 mV in the M5 to M7 straps
-and 4 mV in the rails, the macro grid and the vias. The cell power comes
-from the testbench's sustained workload, so the total and the drop are known
-only from the routed layout, and they are recorded in runs/. Note that the
-drop in the chip's grid above our M9 pins adds to ours, so the 2% is the
-block's share.
+The six log banks put 21 mW (30 mA at 0.7 V) into about 120 x 84 um at
+800 MHz, and 26.25 mW (37.5 mA) at 1 GHz, which is the densest load in the
+block. The first grid still dropped most at the hold-queue macros of the
+north arm (3.95 %), where the arm had one M7 strap over each macro and two
+M9 straps in all. The north arm's macro grid and the denser M8 and M9 straps
+took the worst drop to 1.54 % with the 800 MHz macro power (runs/route_09).
+We share the 14 mV out as about 4 mV in M8 and M9, 6 mV in the M5 to M7
+straps and 4 mV in the rails, the macro grid and the vias. The cell power
+comes from the testbench's sustained workload at the grade's clock, so the
+total and the drop are known only from the routed layout, and they are
+recorded in runs/. Note that the drop in the chip's grid above our M9 pins
+adds to ours, so the 2% is the block's share.
 
 Pins per edge
 ~~~~~~~~~~~~~
