@@ -645,6 +645,37 @@ more, and 16/25 at 16 (0.59 was measured on the unit at 16). At the chosen 32
 the table has four entries to spare under traffic, and a host may take up to
 about 16 cycles to reply before the rate drops.
 
+Under traffic the loop is 10 cycles of the engine's own pipeline, 3 of the
+snoop filter, the host's reply of H cycles and 3 of the read guard, so
+CT_DEPTH 32 keeps the full rate while 16 + H <= 32. The engine's part is
+counted in cycles, but a host replies in a fixed time, so the same host
+spans 25% more cycles of the loop at 1 GHz than at 800 MHz. The testbench
+keeps its host at 12 cycles in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - host reply at full rate
+     - testbench host (12 cycles)
+     - host of 15 ns
+   * - 800 MHz
+     - up to 16 cycles, 20 ns
+     - 15 ns, loop 28
+     - 12 cycles, loop 28
+   * - 1 GHz
+     - up to 16 cycles, 16 ns
+     - 12 ns, loop 28
+     - 15 cycles, loop 31
+
+A 15 ns host therefore keeps one BISnp per cycle at 1 GHz, with one entry to
+spare under traffic instead of four. A host slower than 16 ns lowers the
+1 GHz rate to 32 / (16 + H). The workload run at 1 GHz measures the rate with
+a 12 ns host, so it does not exercise that margin. The snoop filter's answer
+is a fixed time as well, and if its 3.75 ns take 4 cycles at 1 GHz, the
+reply covered there drops to 15 cycles (15 ns), which a 15 ns host just
+meets with no entry to spare.
+
 Size
 ~~~~
 
