@@ -37,7 +37,7 @@ Clocks, resets and test
    * - clk_core
      - in
      - 1
-     - 800 MHz core clock. Every channel except drain and register is on it.
+     - Core clock, 800 MHz or 1 GHz by speed grade. Every channel except drain and register is on it.
    * - clk_scan
      - in
      - 1
@@ -85,6 +85,9 @@ the first clk_core edge that samples the engine out of reset is also the
 first rising edge of clk_mem and of clk_reg, and from then on clk_reg rises
 with every second clk_mem edge. The neighbours on the drain and register
 ports time their signals against drain_clk and reg_clk.
+
+Every latency in this note is counted in cycles of the port's clock, so the
+rules hold unchanged in both speed grades.
 
 Reset effects
 ~~~~~~~~~~~~~
