@@ -24,8 +24,9 @@ Targets
 -------
 
 The block is one part, signed off at two speeds from the same layout (see
-"Speed grades"). Only the clocks and the macro power below differ between the
-grades, and every other target holds at both.
+"Speed grades"). The clocks differ between the grades, and with them the
+setup uncertainty, the port budgets and the macro power, which are shares of
+the period or scale with it. Every other target holds at both grades.
 
 .. list-table::
    :header-rows: 1
