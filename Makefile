@@ -40,8 +40,10 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 check: check-function bench-4state place check-equivalence check-early check-floorplan dft-checks
 	@echo "CHECK PASS"
 
+# Coverage and mutants once, at 800 MHz; the 1 GHz grade runs the same bench at its own clk_core period.
 check-function:
 	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_DIR)/function -j $(THREADS)
+	signoff run signoff/$(TOP)_1ghz.toml --only lock,design,bench --out $(CI_DIR)/function_1ghz -j $(THREADS)
 
 check-equivalence: $(PNR_DIR)/3_place.odb
 	$(write_netlist)
@@ -49,3 +51,4 @@ check-equivalence: $(PNR_DIR)/3_place.odb
 
 check-early: $(PNR_DIR)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_place.def --out $(CI_DIR)/early
+	signoff run signoff/$(TOP)_1ghz.toml --early $(PNR_DIR)/3_place.def --out $(CI_DIR)/early_1ghz

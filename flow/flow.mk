@@ -23,7 +23,7 @@ define pnr_stage
 $(PNR_RUN) $(1) > $(2) 2>&1 || { rm -f $@; tail -30 $(2); exit 1; }
 endef
 
-.PHONY: pin-plan floorplan pdn place place-picture check-floorplan repair cts shift-hold global-route route eco gds \
+.PHONY: pin-plan floorplan pdn place place-picture check-floorplan repair cts shift-hold global-route route eco gds path-groups \
     route-picture clock-report shift-report route-markers signoff
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -38,7 +38,7 @@ route: $(PNR_DIR)/7_route.odb
 eco: $(PNR_DIR)/8_eco.odb $(PNR_DIR)/reports/eco_summary.txt
 gds: $(PNR_DIR)/$(TOP).gds
 route-picture: $(PNR_DIR)/bise_route.jpg
-clock-report: $(PNR_DIR)/reports/clock_slow.txt $(PNR_DIR)/reports/clock_fast.txt
+clock-report: $(foreach prefix,clock_ clock_1ghz_,$(PNR_DIR)/reports/$(prefix)slow.txt $(PNR_DIR)/reports/$(prefix)fast.txt)
 shift-report: $(PNR_DIR)/reports/shift_routed_slow.txt $(PNR_DIR)/reports/shift_routed_fast.txt
 
 # FLOORPLAN
@@ -132,7 +132,7 @@ $(PNR_DIR)/7_route.odb: $(PNR_DIR)/route.sha256 $(PNR_DIR)/6_grt.odb
 # ECO
 # Setup, hold, slew and load are repaired on extracted wires in the flow's session. Timing after it is then
 # reported one mode and corner a session, as sign-off times it.
-ECO_MODES ?= func shift
+ECO_MODES ?= func 1ghz_func shift
 ECO_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) ECO_DB=$(PNR_DIR)/8_eco.odb
 
 $(PNR_DIR)/eco.sha256: $(PNR_DIR)/route.sha256 FORCE
@@ -168,13 +168,23 @@ $(PNR_DIR)/$(TOP).gds: $(PNR_DIR)/8_eco.odb flow/stream_gds.py
 	tail -1 $(PNR_DIR)/gds.log
 
 # CLOCK REPORT
-# Insertion, skew and crossing-pair arrival on the routed layout, one corner a session, with extracted wires.
-$(PNR_DIR)/reports/clock_%.txt: $(PNR_DIR)/8_eco.odb scripts/clock_report.tcl flow/settings.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) CLOCK_DB=$(PNR_DIR)/8_eco.odb CLOCK_CORNER=$* \
-	    CLOCK_SDC=constraints/bise_func.sdc CLOCK_PARASITICS=extract CLOCK_REPORT=$@.new \
-	    $(PNR_EXE) -no_init -exit scripts/clock_report.tcl > $(PNR_DIR)/clock_$*.log 2>&1 \
-	    || { mv -f $@.new $@.failed; tail -5 $(PNR_DIR)/clock_$*.log; exit 1; }
+# Insertion, skew and crossing-pair arrival on the routed layout, one corner a session, with extracted wires,
+# under the functional constraints of each speed grade (no prefix for 800 MHz, 1ghz_ for 1 GHz).
+define clock_report
+	PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) CLOCK_DB=$(PNR_DIR)/8_eco.odb CLOCK_CORNER=$(2) \
+	    CLOCK_SDC=constraints/bise_$(1)func.sdc CLOCK_PARASITICS=extract CLOCK_REPORT=$@.new \
+	    $(PNR_EXE) -no_init -exit scripts/clock_report.tcl > $(PNR_DIR)/clock_$(1)$(2).log 2>&1 \
+	    || { mv -f $@.new $@.failed; tail -5 $(PNR_DIR)/clock_$(1)$(2).log; exit 1; }
 	mv -f $@.new $@
+endef
+
+$(PNR_DIR)/reports/clock_slow.txt $(PNR_DIR)/reports/clock_fast.txt: $(PNR_DIR)/reports/clock_%.txt: \
+    $(PNR_DIR)/8_eco.odb scripts/clock_report.tcl flow/settings.tcl
+	$(call clock_report,,$*)
+
+$(PNR_DIR)/reports/clock_1ghz_slow.txt $(PNR_DIR)/reports/clock_1ghz_fast.txt: $(PNR_DIR)/reports/clock_1ghz_%.txt: \
+    $(PNR_DIR)/8_eco.odb scripts/clock_report.tcl flow/settings.tcl
+	$(call clock_report,1ghz_,$*)
 
 # SHIFT-MODE HOLD REPORT
 # Inputs under the shift margin on the routed layout, one corner a session, with extracted wires. A miss
@@ -195,9 +205,11 @@ route-markers: $(PNR_DIR)/8_eco.odb
 # SIGN-OFF
 # Everything is built to GDS, then the sign-off command and the project's own checks run. Their failures are
 # the next work. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Both speed grades are signed off on the one layout, one whole run at a time.
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS ?= $(TOP) $(TOP)_1ghz
 signoff: $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/bise_route.jpg
-	status=0; signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) || status=1; \
+	status=0; for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) eco clock-report shift-report check-floorplan route-markers || status=1; \
 	$(MAKE) dft-checks DFT_DB=$(PNR_DIR)/8_eco.odb || status=1; \
 	$(MAKE) bench-4state || status=1; exit $$status
@@ -206,3 +218,19 @@ signoff: $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/bise_route.jpg
 check-floorplan: $(PNR_DIR)/3_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(PNR_DIR)/3_place.odb CHECK_REPORT=$(PNR_DIR)/reports/check_floorplan.txt \
 	    $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
+
+# SETUP BY PATH GROUP
+# Worst slack and failing endpoints of the groups that the speed grades are judged by, at placement and at
+# global route, on the layout constraints.
+GROUP_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PNR_SDC=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -no_init -exit
+
+path-groups: $(PNR_DIR)/reports/groups_place.txt $(PNR_DIR)/reports/groups_grt.txt
+	cat $^
+
+$(PNR_DIR)/reports/groups_place.txt: $(PNR_DIR)/3_place.odb scripts/path_groups.tcl
+	GROUP_DB=$< GROUP_PARASITICS=placement GROUP_REPORT=$@ $(GROUP_RUN) scripts/path_groups.tcl \
+	    > $(PNR_DIR)/groups_place.log 2>&1 || { rm -f $@; tail -5 $(PNR_DIR)/groups_place.log; exit 1; }
+
+$(PNR_DIR)/reports/groups_grt.txt: $(PNR_DIR)/6_grt.odb scripts/path_groups.tcl
+	GROUP_DB=$< GROUP_PARASITICS=global_route GROUP_REPORT=$@ $(GROUP_RUN) scripts/path_groups.tcl \
+	    > $(PNR_DIR)/groups_grt.log 2>&1 || { rm -f $@; tail -5 $(PNR_DIR)/groups_grt.log; exit 1; }

@@ -8,7 +8,7 @@ HANDOFF_GDS ?= $(PNR_DIR)/$(TOP).gds
 VIEWS_DIR ?= views
 MODEL_CORNERS := SS FF
 SPEF_CORNERS := SS TT FF
-MODES := func shift
+MODES := func 1ghz_func shift
 PYTHON ?= python3
 
 HANDOFF_INPUTS := $(HANDOFF_DB) flow/handoff.tcl flow/settings.tcl
@@ -59,8 +59,9 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_INPUTS)
 	$(call handoff_step,parasitics,HANDOFF_CORNER=$*,$(HANDOFF_DIR)/parasitics_$*.log,$@)
 
 # STANDALONE CONSTRAINTS
-# Each mode's SDC resolved at SS, where the port budgets are set.
-$(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_SDC_INPUTS)
+# Each mode's SDC resolved at SS, where the port budgets are set: the functional mode of each speed grade, and
+# the shift mode that both grades share.
+$(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_SDC_INPUTS)
 	$(call handoff_step,constraints,HANDOFF_CORNER=SS HANDOFF_MODE=$* HANDOFF_SDC=constraints/$(TOP)_$*.sdc,\
 	    $(HANDOFF_DIR)/constraints_$*.log,$@)
 
