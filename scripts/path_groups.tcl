@@ -19,7 +19,14 @@ switch $::env(GROUP_PARASITICS) {
     global_route
     estimate_parasitics -global_routing
   }
-  extract { extract_parasitics -ext_model_file $rc_rules }
+  extract {
+    # Extracted for timing ahead of the constraints, so that port budgets count from real clock latencies,
+    # and again after them for the loads they set.
+    extract_parasitics -for_timing -ext_model_file $rc_rules
+    read_constraints
+    set_propagated_clock [all_clocks]
+    extract_parasitics -for_timing -ext_model_file $rc_rules
+  }
   default { error "GROUP_PARASITICS must be placement, global_route or extract" }
 }
 
