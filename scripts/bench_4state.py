@@ -48,7 +48,10 @@ def prepare(args):
 
 def report(args):
     with open(os.path.join(args.out, "runs.txt")) as handle:
-        names = [line.split()[0] for line in handle if line.strip()]
+        entries = [line.split() for line in handle if line.strip()]
+    names = [words[0] for words in entries]
+    periods = sorted({word.split("=", 1)[1] for words in entries for word in words if word.startswith("+period_ns=")})
+    at = f" at clk_core {'/'.join(periods)} ns" if periods else ""
     lines = []
     failed = 0
     for name in names:
@@ -80,10 +83,10 @@ def report(args):
             lines.append(f"FAIL {name}: {'; '.join(problems)}")
         else:
             lines.append(f"pass {name}")
-    verdict = (f"four-state bench on the RTL: {'FAIL' if failed else 'PASS'}, "
+    verdict = (f"four-state bench on the RTL{at}: {'FAIL' if failed else 'PASS'}, "
                f"{len(names) - failed} of {len(names)} runs passed")
     if not names:
-        verdict = "four-state bench on the RTL: FAIL, no runs"
+        verdict = f"four-state bench on the RTL{at}: FAIL, no runs"
         failed = 1
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines + ["", verdict]) + "\n")

@@ -67,15 +67,23 @@ cell-mix:
 	@tail -1 $(DFT_DIR)/cell_mix.log
 
 # FOUR-STATE BENCH
-# Every bench run of the design file on the RTL, in four states with the cell-model copies. SEEDS=N runs
-# each at seeds 1 to N in place of its own seed.
-BENCH4_DIR ?= $(DFT_DIR)/bench_4state$(if $(SEEDS),_seeds)
+# Every bench run of each speed grade's design file on the RTL, in four states with the cell-model copies, at
+# that grade's clk_core period. SEEDS=N runs each at seeds 1 to N in place of its own seed.
 SEEDS ?=
+BENCH4_GRADES ?= design.json design_1ghz.json
+BENCH4_BASE ?= $(DFT_DIR)/bench_4state$(if $(SEEDS),_seeds)
 
 bench-4state:
 	$(if $(value SIM_NETLIST_RUN),,@echo "FAIL: no simulator command (tools/sim.mk)"; exit 1)
+	status=0; for design in $(BENCH4_GRADES); do \
+	    $(MAKE) --no-print-directory bench-4state-grade BENCH4_DESIGN=$$design \
+	        BENCH4_DIR=$(BENCH4_BASE)$$(basename $$design .json | sed 's/^design//') || status=1; \
+	done; exit $$status
+
+.PHONY: bench-4state-grade
+bench-4state-grade:
 	rm -rf $(BENCH4_DIR)/logs
-	$(PYTHON) scripts/bench_4state.py prepare --design-json design.json --rtl-list $(RTL_LIST) \
+	$(PYTHON) scripts/bench_4state.py prepare --design-json $(BENCH4_DESIGN) --rtl-list $(RTL_LIST) \
 	    --cell-models $(CELL_MODEL_DIR) --macro-models $(MACRO_MODELS) $(if $(SEEDS),--seeds $(SEEDS)) \
 	    --out $(BENCH4_DIR)
 	mkdir -p $(BENCH4_DIR)/logs
