@@ -236,3 +236,48 @@ bounding box.
      - 0
      - 1,734 (notch only)
      - 17,587 / 55.0 %
+   * - grade_01
+     - 2dbdb81
+     - release 1.1 layout read at 1 GHz, routed, extracted (flow timing)
+     - -188.5
+     - 813 endpoints
+     -
+     -
+     -
+     - 17,587 / 55.0 %
+   * - grade_01
+     - 2dbdb81
+     - 1 GHz: placement, ideal clocks
+     - -35.1
+     - -61
+     - not repaired
+     -
+     -
+     - 16,330 / 51 %
+   * - grade_01
+     - 2dbdb81
+     - 1 GHz: global route, propagated clocks
+     - +19.6
+     - 0
+     - +6.0 (FF)
+     - 0
+     -
+     - 17,530 / 54 %
+   * - grade_01
+     - 2dbdb81
+     - 1 GHz: routed and ECO, flow timing on extracted wires; sign-off timing +32.5 (1 GHz) and +170.5 (800 MHz), hold +9.5
+     - +23.4
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 1,734 (notch only)
+     - 17,530 / 54 %
+   * - signoff_06
+     - 6c796ff
+     - whole sign-off of both grades on the 1 GHz layout, SIGNOFF PASS for bise and bise_1ghz, own checks pass
+     - +32.5 (1 GHz), +170.5 (800 MHz)
+     - 0
+     - +9.5 (FF, both modes)
+     - 0
+     - 1,734 (notch only)
+     - 17,505 / 54.7 %
