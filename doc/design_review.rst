@@ -319,3 +319,59 @@ the four-state simulator (``make bench-4state``), at seeds 1 to 20 as well
        from them. The mutant is caught (30 of 30).
      - every run; test=drain_reset and test=review_cases (lines read again
        after rst_mem_n)
+
+Speed grade review
+------------------
+
+The 1 GHz grade was reviewed against the specification's "Speed grades"
+section before its layout was closed. The RTL did not change, so no RTL row
+needed a reviewer of its own. Each row names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * -
+     - question
+     - outcome
+     - covered by
+   * - G1
+     - Does the outline still hold at 53 % starting utilization when the
+       netlist is synthesized at 1 GHz?
+     - Synthesis at 1 GHz gives 14,443.4 um2 of cells and macros against
+       14,445.1 um2 at 800 MHz, so the outline of release 1.0 stays
+       (190.350 x 173.340 um, 32,995 um2, 53.0 %). Pins, notch and pin order
+       are unchanged.
+     - grade_01 (floorplan report); floorplan check and the die-area goal of
+       each configuration in signoff_06
+   * - G2
+     - The tracker's issue loop (issue_head to issue_count) is a one-cycle
+       recurrence that took about 1,144 ps at 800 MHz, more than the 968 ps
+       that 1 GHz leaves. A register in it would halve the BISnp rate for
+       single-owner lines.
+     - No stage and no RTL change. Synthesis at the 1 GHz period maps the
+       loop 12 gates deep where it was 20, and the layout's repair puts LVT
+       on it. The loop keeps one BISnp per cycle.
+     - grade_01 (issue loop +58.0 ps routed, flow timing); setup at SS of
+       bise_1ghz in signoff_06; bench_bisnp_per_cycle 1.000 at 1 GHz
+   * - G3
+     - Times that the documents give in nanoseconds were derived at
+       1.25 ns. At 1 GHz the divided clocks' high phase, the generation
+       wrap, the drain stall that the log absorbs and the port budgets
+       change.
+     - The specification states each at both grades, and derives the
+       grade's uncertainty, port budgets and macro power from the period.
+       The constraints derive the same figures from the clk_core period
+       alone.
+     - specification, "Speed grades", "Port budgets", "IR drop", "Tracker
+       and generation", "Log depth"; sdc check of both configurations
+   * - G4
+     - A host replies in a fixed time, so at 1 GHz it spans 25 % more cycles
+       of the conflict-table loop. Does CT_DEPTH 32 still cover it?
+     - CT_DEPTH 32 keeps one BISnp per cycle while the host answers within
+       16 cycles under traffic: 20 ns at 800 MHz, 16 ns at 1 GHz. A 15 ns
+       host (12 cycles at 800 MHz) takes 15 cycles at 1 GHz and still keeps
+       the full rate, with one entry to spare. The testbench's host answers
+       in 12 cycles at both grades, so no run measures that margin at 1 GHz.
+     - specification, "Conflict-table depth"; listed as a weakness in the
+       README
