@@ -13,10 +13,13 @@ The ports and registers are specified in *Burgasa-BISE interface*, and the
 register map is in its section "Register map". The design, its sizes and its
 floorplan are in *Burgasa-BISE specification*.
 
-Figures in these notes are from run signoff_04 (commit 26bf5e3) and from
-``make handoff`` on that layout, unless a row names another source. Release
-1.1 keeps that layout. Its workload gives 69.5 mW (signoff_05, commit
-48f3c74), and every other figure here is unchanged.
+The block is one part binned at two speed grades, 800 MHz and 1 GHz, from one
+layout. Only the clocks, the port budgets and the power differ between the
+grades, and the figures below give both where they differ. Figures in these
+notes are from run signoff_06 (commit 6c796ff) and from ``make handoff`` on
+that layout, unless a row names another source. Release 2.0 keeps the
+outline, the pins and their order of release 1.0. The layout inside is new,
+so every clock, timing and power figure and the views moved.
 
 Outline
 -------
@@ -59,56 +62,56 @@ LEF, whose pins equal the routed DEF's.
      - pins
      - layers
      - clock
-     - budget outside
+     - budget outside, 800 MHz / 1 GHz
    * - notch west (x = 100.170)
      - y 124.380 to 136.464
      - s2m_bisnp
      - 72
      - M4, M6
      - clk_core
-     - 500 ps
+     - 500 / 400 ps
    * -
      - y 136.620 to 141.036
      - m2s_birsp, with m2s_birsp_pending
      - 27
      - M4, M6
      - clk_core
-     - 500 ps
+     - 500 / 400 ps
    * -
      - y 141.228 to 156.876
      - m2s_req
      - 93
      - M4, M6
      - clk_core
-     - 500 ps
+     - 500 / 400 ps
    * -
      - y 157.020 to 168.464
      - m2s_bic
      - 68
      - M4, M6
      - clk_core
-     - 500 ps
+     - 500 / 400 ps
    * -
      - y 168.588 to 172.176
      - s2m_ndr
      - 22
      - M4, M6
      - clk_core
-     - 500 ps
+     - 500 / 400 ps
    * - notch south (y = 122.310)
      - x 102.252 to 189.180
      - m2s_rwd
      - 585
      - M5, M7
      - clk_core
-     - 500 ps
+     - 500 / 400 ps
    * - west (x = 0)
      - y 1.164 to 76.332
      - ha_rwd
      - 585
      - M4, M6
      - clk_core
-     - 560 ps
+     - 560 / 448 ps
    * -
      - y 76.668 to 96.684
      - clk_core, clk_scan, rst_core_n, rst_mem_n, rst_reg_n, scan_en,
@@ -123,35 +126,35 @@ LEF, whose pins equal the routed DEF's.
      - 85
      - M4, M6
      - reg_clk
-     - 2,750 ps
+     - 2,750 / 2,200 ps
    * -
      - y 119.292 to 127.696
      - ha_fence, ha_fence_done
      - 54
      - M4, M6
      - clk_core
-     - 560 ps
+     - 560 / 448 ps
    * -
      - y 127.836 to 143.120
      - sf_req, sf_rsp
      - 112
      - M4, M6
      - clk_core
-     - 560 ps
+     - 560 / 448 ps
    * -
      - y 143.292 to 172.092
      - ha_req
      - 93
      - M4, M6
      - clk_core
-     - 560 ps
+     - 560 / 448 ps
    * - south (y = 0)
      - x 1.164 to 95.120
      - drain_clk at x 1.164, then drain
      - 581
      - M5, M7
      - drain_clk
-     - 1,250 ps
+     - 1,250 / 1,000 ps
 
 No pin is on the north or east edge. The list of every pin with its layer
 and rectangle is the LEF itself.
@@ -205,7 +208,7 @@ straps alone and keep signals off it there. Chip signals route around the L.
 Clocks
 ------
 
-clk_core (800 MHz) comes from the fabric and must be synchronous with the
+clk_core (800 MHz or 1 GHz by grade) comes from the fabric and must be synchronous with the
 clocks of the link layer, the home agent and the snoop filter, which share
 its port budgets. The chip balances its neighbours' registers against the
 block's clock latency below. The Liberty views give the latency as
@@ -221,44 +224,45 @@ budgets count from the mean arrival at the port registers.
      - source
    * - earliest and latest register or macro clock pin, views (no
        derate)
-     - 276.9 / 330.0
-     - 168.0 / 206.3
+     - 280.3 / 331.7
+     - 169.6 / 205.0
      - bise_SS.lib, bise_FF.lib
    * - earliest and latest register or macro clock pin, clock gates aside,
        midway between early and late
-     - 292.5 / 324.6
-     - 176.6 / 203.2
+     - 295.5 / 328.7
+     - 177.2 / 202.0
      - clock report
    * - skew within clk_core
-     - 32.1
-     - 26.6
+     - 33.2
+     - 24.8
      - clock report
    * - mean at the port registers of clk_core, clk_mem, clk_reg
-     - 303.4 / 311.6 / 298.1
-     - 185.5 / 188.0 / 179.2
+     - 309.8 / 316.5 / 305.5
+     - 189.2 / 189.6 / 185.9
      - sign-off
    * - spread of the port registers about their mean, clk_core
-     - 21.6
-     - 20.7
+     - 18.0
+     - 14.7
      - sign-off
 
 The block divides clk_core by 2 and by 4 with clock gates and forwards the
 results:
 
-- ``drain_clk`` (400 MHz) is the reference of the drain port. Its pin is on
+- ``drain_clk`` (400 MHz, or 500 MHz in the 1 GHz grade) is the reference of the drain port. Its pin is on
   the south edge at the west end of the drain pins.
-- ``reg_clk`` (200 MHz) is the reference of the register port. Its pin is on
+- ``reg_clk`` (200 MHz, or 250 MHz in the 1 GHz grade) is the reference of the register port. Its pin is on
   the west edge beside the register pins.
 
-Each forwarded clock is clk_core gated, so it is high for 625 ps of each
-period and every rising edge is a rising edge of clk_core. The DRAM front end
+Each forwarded clock is clk_core gated, so it is high for one clk_core phase
+of each period (625 ps, or 500 ps at 1 GHz) and every rising edge is a rising edge of clk_core. The DRAM front end
 and the management bus use the rising edge only and time their ports against
 the forwarded clock at our pin. While rst_core_n is active both forwarded
 clocks are low. The first clk_core edge after its release is the first rising
 edge of both, and reg_clk then rises with every second drain_clk edge.
 
 The rising edge reaches the forwarded clock pins this long after the clk_core
-edge at its pin, with 4 fF on the pin and no derate:
+edge at its pin, with 4 fF on the pin, as the block's timing gives it in the
+check of the views (the models' arcs agree within 1 ps):
 
 .. list-table::
    :header-rows: 1
@@ -267,14 +271,14 @@ edge at its pin, with 4 fF on the pin and no derate:
      - SS, early / late (ps)
      - FF, early / late (ps)
    * - drain_clk
-     - 380.3 / 394.5
-     - 227.2 / 234.6
+     - 361.5 / 374.0
+     - 215.4 / 222.0
    * - reg_clk
-     - 334.2 / 349.9
-     - 198.8 / 206.9
+     - 348.1 / 364.3
+     - 208.3 / 216.2
 
-drain_clk thus reaches its pin about 76 ps after clk_mem reaches the mean
-drain register at SS, and reg_clk about 44 ps after clk_reg. This difference
+drain_clk thus reaches its pin about 58 ps after clk_mem reaches the mean
+drain register at SS, and reg_clk about 59 ps after clk_reg. This difference
 is part of the block's timing of those ports and needs nothing from the
 neighbours.
 
@@ -406,15 +410,16 @@ it, so the parent's grid gets what the chip budget leaves after 2%.
 
    * - figure
      - value
-   * - static drop, VDD
-     - 1.16 % (8.1 mV), at the hold queue's fields register file in the
-       north arm
-   * - static drop, VSS
-     - 0.91 % (6.4 mV)
-   * - unused part of the block's 2 % share
-     - 0.84 % (5.9 mV) on VDD
-   * - power on the sustained workload, TT, func mode
-     - 69.5 mW, of which 53.3 mW in the nine macros (estimate)
+   * - static drop, VDD, 800 MHz / 1 GHz
+     - 1.16 % (8.1 mV) / 1.44 % (10.1 mV), at the hold queue's fields
+       register file in the north arm
+   * - static drop, VSS, 800 MHz / 1 GHz
+     - 0.91 % (6.4 mV) / 1.13 % (7.9 mV)
+   * - unused part of the block's 2 % share, VDD, 800 MHz / 1 GHz
+     - 0.84 % (5.9 mV) / 0.56 % (3.9 mV)
+   * - power on the sustained workload, TT, func mode, 800 MHz / 1 GHz
+     - 69.5 mW / 86.5 mW, of which 53.4 / 66.4 mW in the nine macros
+       (estimate)
    * - leakage at TT
      - 1.2 mW
 
@@ -425,7 +430,8 @@ workload and the macro figures below.
 The kit's SRAM Liberty is typical only (0.7 V, 25 C). The macro power is
 what that Liberty states together with the planning figures of 4 mW for each
 fakeram_256x128, 2.5 mW for each fakeram_256x64 and 1.5 mW for each two-port
-register file. Every power
+register file at 800 MHz, scaled with the clocks to 5.0, 3.125 and 1.875 mW
+at 1 GHz. Every power
 and drop figure that includes the macros is therefore an estimate, and so is
 timing into and out of the macros at SS and FF, which uses the typical arcs
 with a 10% derate.
@@ -464,8 +470,9 @@ checks on every run that the committed copies equal the rebuilt ones.
    * - bise_SS.spef, bise_TT.spef, bise_FF.spef
      - parasitics of the final layout at each sign-off corner
      - no
-   * - bise_func.sdc, bise_shift.sdc
-     - the constraints of each mode, standalone
+   * - bise_func.sdc, bise_1ghz_func.sdc, bise_shift.sdc
+     - the constraints of each mode, standalone: the functional mode of the
+       800 MHz and of the 1 GHz grade, and the shift mode of both
      - no
 
 Timing models
@@ -487,6 +494,9 @@ late delay. The parent must allow for the following:
   these ports and the DRAM front end or the management bus a multicycle of 2
   and of 4 clk_core cycles for setup (1 and 3 for hold). Otherwise it reads
   them one clk_core cycle apart.
+- The models serve both grades. They were written from the 800 MHz func
+  constraints, and ``make check-views`` compares them with the block timed
+  under those constraints only.
 - The models were written from the func constraints without the
   set_driving_cell lines, so that no driver is counted into the arcs. The
   arcs are tabled over the clock slew and the output load, and the parent's
@@ -498,8 +508,11 @@ bise_shift.sdc on the netlist and the SPEF.
 Constraints
 ~~~~~~~~~~~
 
-bise_func.sdc and bise_shift.sdc are the mode files of ``constraints/``
-read on the routed layout at SS and written back resolved. They source no
+bise_func.sdc, bise_1ghz_func.sdc and bise_shift.sdc are the mode files of
+``constraints/`` read on the routed layout at SS and written back resolved.
+The two functional files differ only in the values that the grade derives
+from the clk_core period (``constraints/grade.sdc``): the clocks, the setup
+uncertainty, the port budgets and the reset bound. They source no
 file, and every value that a helper computed stands in them as a number or
 an object name.
 
@@ -509,11 +522,11 @@ an object name.
    * - commands
      - source
    * - create_clock, create_generated_clock, set_clock_uncertainty
-     - clocks.sdc (func), clock_scan.sdc (shift)
+     - clocks.sdc with grade.sdc (func), clock_scan.sdc (shift)
    * - set_propagated_clock on every clock
      - added when written, since the block is routed
    * - set_case_analysis on scan_mode, scan_en, clk_scan and scan_in
-     - bise_func.sdc, bise_shift.sdc
+     - func.sdc, bise_shift.sdc
    * - set_timing_derate
      - derates.sdc
    * - set_driving_cell BUFx4_ASAP7_75t_L, set_load 4 fF, one port at a
@@ -529,11 +542,11 @@ an object name.
 
 The port budgets count from the clock arrival at one register, the one
 nearest the mean arrival of its clock at SS. That register is
-``u_bi.u_req_path.u_out.queue_data[4][44]$_DFFE_PP_/CLK`` for clk_core and
-``u_bi.u_req_path.u_out.queue_data[3][30]$_DFFE_PP_/CLK`` for clk_scan.
-Sign-off picks its own register at each corner. At FF its clk_core register
-(``u_log.stage_entry[145]$_DFF_P_/CLK``) has a late arrival 1.7 ps before
-ours, read in a session on the FF parasitics of signoff_04. The drain and register budgets count
+``u_log.write_data[379]$_DFF_P_/CLK`` for clk_core in both grades and
+``u_drain.out_line[173]$_DFF_P_/CLK`` for clk_scan. Sign-off picks its own
+register at each corner. On the release 1.0 layout its clk_core register at
+FF had a late arrival 1.7 ps before ours; that was not measured again on
+this layout. The drain and register budgets count
 from drain_clk and reg_clk at their pins, since those clocks reach no
 register.
 

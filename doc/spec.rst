@@ -960,6 +960,8 @@ block. The first grid still dropped most at the hold-queue macros of the
 north arm (3.95 %), where the arm had one M7 strap over each macro and two
 M9 straps in all. The north arm's macro grid and the denser M8 and M9 straps
 took the worst drop to 1.54 % with the 800 MHz macro power (runs/route_09).
+On the layout of both grades the drop is 1.16 % at 800 MHz and 1.44 % at
+1 GHz (runs/signoff_06).
 We share the 14 mV out as about 4 mV in M8 and M9, 6 mV in the M5 to M7
 straps and 4 mV in the rails, the macro grid and the vias. The cell power
 comes from the testbench's sustained workload at the grade's clock, so the
