@@ -65,6 +65,10 @@ Both grades
      - 0.01 %
      - 0.04 %
      - 0.04 %
+   * - hold buffers (all RVT)
+     - 12,784
+     - 11,476
+     - 11,476
    * - synthesized / placed cells
      - 44,139 / 67,708
      - 44,180 / 66,616
@@ -91,7 +95,8 @@ and only the periods differ. The layout closed at 1 GHz has a better margin
 at 800 MHz than release 1.1's own layout, and a little less area. Hold at
 FF is the same +9.5 ps at both grades, on the scan connection from
 ``u_log.write_data[388]`` to ``u_log.write_data[387]``, kept by the 10 ps
-hold margin of the flow. No SLVT cell was added for setup or hold. Power
+hold margin of the flow. Hold repair used RVT buffers only, 1,308 fewer than
+on the release 1.1 layout, and no SLVT cell was added for setup or hold. Power
 follows the clock: the workload takes the same energy (282.4 and 281.4 nJ)
 in 4,064 ns at 800 MHz and 3,252 ns at 1 GHz. The IR drop rises with the
 macro power of the 1 GHz grade (5.0, 3.125 and 1.875 mW a macro), at the hold
