@@ -281,3 +281,12 @@ bounding box.
      - 0
      - 1,734 (notch only)
      - 17,505 / 54.7 %
+   * - release_2_0
+     - c1ae73c
+     - release run from a clean checkout, SIGNOFF PASS with the release bars for bise and bise_1ghz, own checks of both grades and views pass
+     - +32.5 (1 GHz), +170.5 (800 MHz)
+     - 0
+     - +9.5 (FF, both modes)
+     - 0
+     - 1,734 (notch only)
+     - 17,505 / 54.7 %
