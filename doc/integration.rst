@@ -565,7 +565,7 @@ routed DEF (size, outline, obstructions, pins, the edge of each port group
 and supply pins), the model's pins with the LEF's, and the standalone
 constraints for any ``source``, helper call or path of the build machine.
 
-On this layout all 102 figures agree within 0.9 ps, and every other item
+On the signoff_06 layout all 102 figures agree within 0.6 ps, and every other item
 passes. The check fails on a Liberty with one setup value moved by 20 ps, on
 an FF model written in a session with both corners loaded (whose minimum
 period is the SS one), on the layout tool's own abstract (which obstructs
