@@ -323,9 +323,9 @@ the four-state simulator (``make bench-4state``), at seeds 1 to 20 as well
 Speed grade review
 ------------------
 
-The 1 GHz grade was reviewed against the specification's "Speed grades"
-section before its layout was closed. The RTL did not change, so no RTL row
-needed a reviewer of its own. Each row names the run that covers it.
+The 1 GHz grade raised the questions below against the specification's
+"Speed grades" section. Each row gives the outcome and the run that covers
+it. The RTL did not change, so the grade adds no RTL row.
 
 .. list-table::
    :header-rows: 1
