@@ -183,6 +183,7 @@ detailed_placement
 check_placement -verbose
 
 source [file join [file dirname [info script]] trunks.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 
 # TREE TIMING
 # Port budgets follow the tree, so the constraints are read again now that it stands.
@@ -195,7 +196,9 @@ report_worst_slack -min -digits 3
 
 # SETUP AND HOLD
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+source [file join [file dirname [info script]] hold_delay.tcl]
+place_hold_delays $hold_margin $setup_margin $hold_delay_allowance placement $reports/hold_delay_cts.txt
+if {[info commands repair_hold] ne ""} { repair_hold $hold_margin } else { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 check_placement -verbose
 

@@ -90,7 +90,7 @@ $(PNR_DIR)/4_repair.odb: $(PNR_DIR)/repair.sha256 $(PNR_DIR)/3_place.odb
 
 # CLOCK TREE
 $(PNR_DIR)/cts.sha256: $(PNR_DIR)/repair.sha256 FORCE
-	$(call content_stamp,$< $(PNR_COMMON) flow/cts.tcl flow/trunks.tcl,$(PNR_EXE))
+	$(call content_stamp,$< $(PNR_COMMON) flow/cts.tcl flow/trunks.tcl flow/scan_order.tcl flow/hold_delay.tcl,$(PNR_EXE))
 
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/cts.sha256 $(PNR_DIR)/4_repair.odb
 	$(call pnr_stage,flow/cts.tcl,$(PNR_DIR)/cts.log)
@@ -115,7 +115,7 @@ $(PNR_DIR)/5_shift.odb: $(PNR_DIR)/shift.sha256 $(PNR_DIR)/5_cts.odb
 
 # GLOBAL ROUTE
 $(PNR_DIR)/grt.sha256: $(PNR_DIR)/shift.sha256 FORCE
-	$(call content_stamp,$< $(PNR_COMMON) flow/global_route.tcl flow/trunks.tcl,$(PNR_EXE))
+	$(call content_stamp,$< $(PNR_COMMON) flow/global_route.tcl flow/trunks.tcl flow/hold_delay.tcl,$(PNR_EXE))
 
 $(PNR_DIR)/6_grt.odb: $(PNR_DIR)/grt.sha256 $(PNR_DIR)/5_shift.odb
 	$(call pnr_stage,flow/global_route.tcl,$(PNR_DIR)/grt.log)
@@ -234,3 +234,26 @@ $(PNR_DIR)/reports/groups_place.txt: $(PNR_DIR)/3_place.odb scripts/path_groups.
 $(PNR_DIR)/reports/groups_grt.txt: $(PNR_DIR)/6_grt.odb scripts/path_groups.tcl
 	GROUP_DB=$< GROUP_PARASITICS=global_route GROUP_REPORT=$@ $(GROUP_RUN) scripts/path_groups.tcl \
 	    > $(PNR_DIR)/groups_grt.log 2>&1 || { rm -f $@; tail -5 $(PNR_DIR)/groups_grt.log; exit 1; }
+
+# HOLD CELLS BY CLASS
+# The cells added for hold on the routed layout, by endpoint class and by the stage that added them, and the
+# hold slack before repair (every hold cell taken out, estimated wires, fast corner) in each mode.
+HOLD_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) HOLD_DB=$(PNR_DIR)/8_eco.odb \
+    HOLD_STAGES="cts=$(PNR_DIR)/5_cts.def shift=$(PNR_DIR)/5_shift.def grt=$(PNR_DIR)/6_grt.def" HOLD_LAST_STAGE=eco
+HOLD_REPORTS = $(PNR_DIR)/reports/hold_cells.txt $(PNR_DIR)/reports/hold_before_func.txt $(PNR_DIR)/reports/hold_before_shift.txt
+
+.PHONY: hold-report
+hold-report: $(HOLD_REPORTS)
+	cat $(PNR_DIR)/reports/hold_cells.txt
+	for mode in func shift; do sed -n '/^# before/,$$p' $(PNR_DIR)/reports/hold_before_$$mode.txt; done
+
+$(PNR_DIR)/reports/hold_cells.txt: $(PNR_DIR)/8_eco.odb scripts/hold_report.tcl
+	$(HOLD_RUN) HOLD_REPORT=$@.new $(PNR_EXE) -no_init -exit scripts/hold_report.tcl > $(PNR_DIR)/hold_cells.log 2>&1 \
+	    || { tail -5 $(PNR_DIR)/hold_cells.log; exit 1; }
+	mv -f $@.new $@
+
+$(PNR_DIR)/reports/hold_before_%.txt: $(PNR_DIR)/8_eco.odb scripts/hold_report.tcl constraints/bise_%.sdc
+	$(HOLD_RUN) HOLD_REPORT=$@.new HOLD_DETAILS=$(PNR_DIR)/reports/hold_before_$*_ends.txt HOLD_SDC=constraints/bise_$*.sdc \
+	    HOLD_MODE=$* HOLD_CORNER=fast $(PNR_EXE) -no_init -exit scripts/hold_report.tcl > $(PNR_DIR)/hold_before_$*.log 2>&1 \
+	    || { tail -5 $(PNR_DIR)/hold_before_$*.log; exit 1; }
+	mv -f $@.new $@

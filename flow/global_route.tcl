@@ -15,7 +15,9 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 # which takes seconds.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+source [file join [file dirname [info script]] hold_delay.tcl]
+place_hold_delays $hold_margin $setup_margin $hold_delay_allowance global_routing $reports/hold_delay_grt.txt
+if {[info commands repair_hold] ne ""} { repair_hold $hold_margin } else { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/congestion_repaired.rpt -verbose

@@ -138,12 +138,26 @@ set forwarded_buffer BUFx2_ASAP7_75t_L      ;# slow on purpose: reg_clk came 1 p
 set forwarded_delay {reg_clk 1}          ;# buffers ahead of the port buffer: reg_clk still came 2.5 ps early there
 set trunk_layers M6-M7
 set hold_margin 10                     ;# ps at both corners, since a parent timing the block flat reads its hold a few ps worse
+set hold_delay_allowance 2             ;# ps over the margin when delay cells are sized, for legalization's moves
+# HOLD DELAY CELLS
+# The kit's delay cells, with their delay at FF with the least load and slew and at SS with a full load, in ps,
+# read from its views at 10 ps and 1 fF (FF) and at 20 ps and 2 fF (SS); the flow sizes them again on real
+# timing. The stock don't-use pattern for small cells (*xp*) bars them; it is lifted for these four only,
+# RVT, after a layout that used them routed with no router marker but those of the notch edges. With them
+# free, hold repair itself takes HB1xp67 where one buffer of about 16 ps at FF is enough, and BUFx2 or
+# BUFx4 where it has to drive more; the larger delay cells are placed by flow/hold_delay.tcl to a measured need.
+set hold_delay_cells {
+  HB1xp67_ASAP7_75t_R 16 45
+  HB2xp67_ASAP7_75t_R 23 66
+  HB3xp67_ASAP7_75t_R 31 91
+  HB4xp67_ASAP7_75t_R 40 118
+}
 
 # SHIFT-MODE HOLD
 # Inputs whose shift-mode hold slack at either corner is under the margin get a chain of delay cells after
 # their port buffer, at least the given delay at the fast corner.
 set shift_hold_margin 5                ;# ps
-set shift_delay_cell BUFx2_ASAP7_75t_R
+set shift_delay_cell HB4xp67_ASAP7_75t_R   ;# one cell gives the least delay, where BUFx2 took three
 set shift_delay_least 30               ;# ps, early at FF
 set shift_delay_margin 2               ;# ps over the least while cells are added, for legalization's moves
 

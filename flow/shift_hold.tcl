@@ -44,10 +44,19 @@ proc add_delay_cell {port} {
   dict lappend ::chains $port $inst
 }
 
-foreach port [dict keys $short] {
+proc input_loads {net} {
   set loads {}
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+foreach port [dict keys $short] {
+  # A hold delay cell of the clock tree stage may stand between the port and its buffer.
+  set loads [input_loads [[$block findBTerm $port] getNet]]
+  if {[llength $loads] == 1 && [string match hold_delay* [[[lindex $loads 0] getInst] getName]]} {
+    set loads [input_loads [[[[lindex $loads 0] getInst] findITerm Y] getNet]]
   }
   if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     error "$port has no port buffer of its own"
