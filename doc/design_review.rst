@@ -375,3 +375,70 @@ it. The RTL did not change, so the grade adds no RTL row.
        in 12 cycles at both grades, so no run measures that margin at 1 GHz.
      - specification, "Conflict-table depth"; listed as a weakness in the
        README
+
+Hold and area recovery review
+-----------------------------
+
+Release 2.0 carried 11,476 hold buffers and 162 shift-mode delay cells on
+the one layout of both grades. The recovery plan was checked against the
+budgets and against mode and corner changes before the first run; the rows
+below give each finding, what the layout does about it, and the run that
+covers it. Neither the RTL nor the outline, pins or margins changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * -
+     - finding
+     - outcome
+     - covered by
+   * - H1
+     - Clock scheduling (macro clock pins earlier than their launch
+       registers) buys hold at FF, but its limits are stated at SS, and the
+       tree's FF insertion is about 0.61 of its SS insertion: 50 ps earlier at
+       FF is about 82 ps at SS, which would put the bank-to-drain crossing
+       pairs near 102 ps and clk_core skew over 80 ps.
+     - One delay cell per short SRAM input is the baseline, and no clock
+       offset is scheduled: the macro clock pins keep their buffers on the
+       register tree. With the hold-cell target met, scheduling could only
+       shrink those cells, against about 32 to 36 ps at FF before any
+       reserve.
+     - clock reports at SS and FF of both grades (skew within clk_core,
+       crossing pairs) and hold at FF in both modes, signoff_07
+   * - H2
+     - Later launch registers are no lever: clk_core insertion has about
+       21 ps of room at SS (13 at FF), less than one clock buffer, and the
+       registers' own D inputs, fed from other flops, would then miss hold.
+     - Not used; the tree is unchanged.
+     - hold cells by class before and after (hold_01, signoff_07)
+   * - H3
+     - The need at an SRAM input is the SRAM's 50 ps hold plus 10 ps
+       uncertainty, the 10 ps flow margin and clock OCV, less the launching
+       flop's clock-to-Q at FF; a cell sized to 50 to 60 ps would cost about
+       140 ps of setup at SS for nothing.
+     - Measured before repair: 706 of the 894 driven pins short, by 26.4 ps
+       at the median and 44.6 ps at most, with clock-to-Q of 26 to 57 ps.
+       Each short pin gets the smallest of HB1xp67 to HB4xp67 that covers
+       its need within the setup room at SS, sized again on the timing with
+       it in place (flow/hold_delay.tcl).
+     - hold_01 (need by class); hold_02; setup at SS at 1 GHz, signoff_07
+   * - H4
+     - The SRAM class is 894 driven pins, not about 1,600: the register
+       files' write masks are tied high. So it falls to about 900 cells at
+       best and the target rests on the scan class.
+     - 818 cells at SRAM inputs (2,047 before), 673 of them delay cells, and
+       the rest buffers that later repairs added where a pin's need grew.
+     - hold cell count by class, signoff_07
+   * - H5
+     - A scan hop within one leaf passes by a few ps over the margin; one
+       between leaves misses by its skew plus clock OCV, less that. So the
+       order of the chain decides, not delay.
+     - Measured: 3,672 of the 3,673 short hops crossed leaves. The chains
+       are ordered again by leaf once the tree stands (flow/scan_order.tcl),
+       each keeping its flops, its tree and its length: hops across leaves
+       fall from 6,932 to 665, and a hop that still misses gets one delay
+       cell sized to its need (HB1xp67 only where 16 ps cover it). Scan hold
+       cells fall from 5,247 to 433.
+     - scan shift check through every chain, hold at FF in the shift mode
+       and hold cell count by class, signoff_07

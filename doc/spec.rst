@@ -919,6 +919,50 @@ these pairs are the ones most at risk. We aim the tree at equal arrival and
 treat 80 ps as the limit. Our own report gives the clock arrival at every
 crossing register pair at SS, and its figures are recorded in runs/.
 
+Hold
+~~~~
+
+Hold is met at SS, TT and FF in both modes, with 10 ps of hold uncertainty in
+the constraints and a further 10 ps of margin in the layout flow, at both
+grades (the period does not enter a hold check). The layout adds cells for
+hold where a path is shorter than that, and each kind of short path has its
+own cause and its own cure:
+
+- SRAM inputs. The SRAM views ask 50 ps of hold at every input at both
+  corners. The need at FF is that, plus the uncertainty, the flow's margin
+  and the clock's on-chip variation, less the launching flop's clock-to-Q at
+  FF: measured on the release 2.0 layout before repair, 706 of the 894 driven
+  SRAM inputs were short, by 26.4 ps at the median and 44.6 ps at most, with
+  clock-to-Q of 26 to 57 ps. Each short input gets one delay cell (HB1xp67 to
+  HB4xp67), the smallest that covers its need and whose SS delay leaves the
+  setup margin; the setup paths into the SRAMs have several hundred ps to
+  spare.
+- Scan hops. A chain joins QN to SI directly, so a hop's hold slack is the
+  launching flop's clock-to-Q less the skew between the two flops' clocks. A
+  hop within one leaf net of the clock tree passes; one between leaves can
+  miss by their skew. The chains are stitched by location after placement
+  and ordered again by leaf once the tree is built, each keeping its flops,
+  its clock tree and its length, and a hop that still misses gets one delay
+  cell sized to its need.
+- Input ports. The port constraints give each input a hold budget, and the
+  paths behind an input lack up to about 52 ps at FF. One delay cell between
+  the port and its port buffer serves every endpoint of the port.
+- Register to register. Paths between leaves of the tree whose clocks differ
+  at FF get one cell each where they are short, most of them a few ps.
+
+No clock offset is scheduled: the macro clock pins keep their buffers on the
+register tree, so the insertion and skew figures above hold for the SRAMs
+too. Scheduling them earlier would buy hold at FF only at about 1.6 times the
+cost in skew at SS, against the 80 ps limits within clk_core and across the
+bank-to-drain crossing pairs, which leave about 32 to 36 ps at FF before any
+reserve, and the delay cells already meet the hold-cell goal without it.
+
+The layout of release 2.1 (run signoff_07) carries 2,495 cells for hold
+against 11,638 in release 2.0: 818 at SRAM inputs, 433 on scan hops, 937
+behind input ports (47 of them in the shift mode's register-port inputs),
+292 between registers and 15 others. The hold figures of each run are in
+runs/, and the breakdown of a layout is written by ``make hold-report``.
+
 IR drop
 ~~~~~~~
 

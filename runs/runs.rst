@@ -290,3 +290,30 @@ bounding box.
      - 0
      - 1,734 (notch only)
      - 17,505 / 54.7 %
+   * - hold_01
+     - e3697af
+     - measurement of the release 2.0 layout: hold cells by class and stage, hold before repair, power by group
+     -
+     -
+     - +9.5 (FF, sign-off of release 2.0)
+     -
+     -
+     - 17,505 / 54.7 %
+   * - hold_02
+     - between e3697af and f1cd816
+     - four trials to the ECO (A to D): chains by leaf, delay cells, hold repair of missed ends only
+     - +31.3 (D, flow, 1 GHz)
+     - 0
+     - +10.2 (D, flow, FF)
+     - 0
+     - 1,734 (notch only, each trial)
+     - 16,735 / 52.4 % (D)
+   * - signoff_07
+     - af46594
+     - whole sign-off of both grades on the layout with hold recovery, SIGNOFF PASS for bise and bise_1ghz, own checks pass
+     - +34.2 (1 GHz), +164.2 (800 MHz)
+     - 0
+     - +7.9 (FF, both modes)
+     - 0
+     - 1,734 (notch only)
+     - 16,735 / 52.4 %

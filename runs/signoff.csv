@@ -5,35 +5,35 @@ bise,bench_drain_lines_per_mem_cycle,1
 bise,bench_host_reply_cycles,12
 bise,bench_snoop_filter_cycles,3
 bise,bench_writebacks_per_cycle,0.5
-bise,cell_area_um2,10043.9
+bise,cell_area_um2,9274.27
 bise,core_area_um2,32214.4
 bise,die_area_um2,32995.3
 bise,excepted_endpoints,16
 bise,exceptions,10
-bise,hold_slack_ns,0.009482
+bise,hold_slack_ns,0.007939
 bise,max_delays_ns,11.25
 bise,period_ns,1.25
-bise,power_mw,69.4699
-bise,setup_slack_ns,0.170459
+bise,power_mw,68.6979
+bise,setup_slack_ns,0.164157
 bise,synth_cells,44180
-bise,timed_endpoints,55459
-bise,wire_length_um,712635
+bise,timed_endpoints,55461
+bise,wire_length_um,705748
 bise_1ghz,bench_bisnp_per_cycle,1
 bise_1ghz,bench_cycles,3280
 bise_1ghz,bench_drain_lines_per_mem_cycle,1
 bise_1ghz,bench_host_reply_cycles,12
 bise_1ghz,bench_snoop_filter_cycles,3
 bise_1ghz,bench_writebacks_per_cycle,0.5
-bise_1ghz,cell_area_um2,10043.9
+bise_1ghz,cell_area_um2,9274.27
 bise_1ghz,core_area_um2,32214.4
 bise_1ghz,die_area_um2,32995.3
 bise_1ghz,excepted_endpoints,16
 bise_1ghz,exceptions,10
-bise_1ghz,hold_slack_ns,0.009482
+bise_1ghz,hold_slack_ns,0.007939
 bise_1ghz,max_delays_ns,11
 bise_1ghz,period_ns,1
-bise_1ghz,power_mw,86.5423
-bise_1ghz,setup_slack_ns,0.032468
+bise_1ghz,power_mw,85.5746
+bise_1ghz,setup_slack_ns,0.034156
 bise_1ghz,synth_cells,44180
-bise_1ghz,timed_endpoints,55459
-bise_1ghz,wire_length_um,712635
+bise_1ghz,timed_endpoints,55461
+bise_1ghz,wire_length_um,705748
