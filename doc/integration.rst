@@ -16,10 +16,13 @@ floorplan are in *Burgasa-BISE specification*.
 The block is one part binned at two speed grades, 800 MHz and 1 GHz, from one
 layout. Only the clocks, the port budgets and the power differ between the
 grades, and the figures below give both where they differ. Figures in these
-notes are from run signoff_06 (commit 6c796ff) and from ``make handoff`` on
-that layout, unless a row names another source. Release 2.0 keeps the
-outline, the pins and their order of release 1.0. The layout inside is new,
-so every clock, timing and power figure and the views moved.
+notes are from run signoff_07 (commit af46594) and from ``make handoff`` on
+that layout, unless a row names another source. Release 2.1 keeps the
+outline, the pins and their order of release 1.0, and the clock tree of
+release 2.0. Inside, it carries 2,495 cells added for hold where release 2.0
+carried 11,638, so the timing models, the power and the hold figures moved;
+no clock offset is scheduled, and the macro clock pins hang on the register
+tree as before.
 
 Outline
 -------
@@ -224,26 +227,32 @@ budgets count from the mean arrival at the port registers.
      - source
    * - earliest and latest register or macro clock pin, views (no
        derate)
-     - 280.3 / 331.7
-     - 169.6 / 205.0
+     - 281.2 / 333.0
+     - 170.2 / 206.1
      - bise_SS.lib, bise_FF.lib
    * - earliest and latest register or macro clock pin, clock gates aside,
        midway between early and late
-     - 295.5 / 328.7
-     - 177.2 / 202.0
+     - 296.5 / 328.6
+     - 177.8 / 201.6
      - clock report
    * - skew within clk_core
-     - 33.2
-     - 24.8
+     - 32.2
+     - 23.8
      - clock report
    * - mean at the port registers of clk_core, clk_mem, clk_reg
      - 309.8 / 316.5 / 305.5
      - 189.2 / 189.6 / 185.9
-     - sign-off
+     - sign-off, signoff_06 (not measured again; the tree is the same)
+   * - clock at sign-off's reference register of the clk_core budgets
+       (u_bi.u_walker.epoch_lines[8] at SS, u_log.out_entry[401] at FF),
+       midway between early and late
+     - 310.3
+     - 189.1
+     - the layout tool's timer on extracted wires, signoff_07 layout
    * - spread of the port registers about their mean, clk_core
      - 18.0
      - 14.7
-     - sign-off
+     - sign-off (SS: signoff_07; FF: signoff_06)
 
 The block divides clk_core by 2 and by 4 with clock gates and forwards the
 results:
@@ -418,8 +427,10 @@ it, so the parent's grid gets what the chip budget leaves after 2%.
    * - unused part of the block's 2 % share, VDD, 800 MHz / 1 GHz
      - 0.84 % (5.9 mV) / 0.56 % (3.9 mV)
    * - power on the sustained workload, TT, func mode, 800 MHz / 1 GHz
-     - 69.5 mW / 86.5 mW, of which 53.4 / 66.4 mW in the nine macros
-       (estimate)
+     - 68.7 mW / 85.6 mW, of which 53.3 / 66.4 mW in the nine macros
+       (estimate), 3.4 / 4.2 mW in the clock network, 7.7 / 9.7 mW in the
+       registers, 4.0 / 5.0 mW in logic and 0.23 / 0.29 mW in the 2,495 cells
+       added for hold
    * - leakage at TT
      - 1.2 mW
 
@@ -565,7 +576,7 @@ routed DEF (size, outline, obstructions, pins, the edge of each port group
 and supply pins), the model's pins with the LEF's, and the standalone
 constraints for any ``source``, helper call or path of the build machine.
 
-On the signoff_06 layout all 102 figures agree within 0.6 ps, and every other item
+On the signoff_07 layout all 102 figures agree within 0.6 ps, and every other item
 passes. The check fails on a Liberty with one setup value moved by 20 ps, on
 an FF model written in a session with both corners loaded (whose minimum
 period is the SS one), on the layout tool's own abstract (which obstructs

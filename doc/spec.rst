@@ -935,8 +935,9 @@ own cause and its own cure:
   SRAM inputs were short, by 26.4 ps at the median and 44.6 ps at most, with
   clock-to-Q of 26 to 57 ps. Each short input gets one delay cell (HB1xp67 to
   HB4xp67), the smallest that covers its need and whose SS delay leaves the
-  setup margin; the setup paths into the SRAMs have several hundred ps to
-  spare.
+  setup margin. With the cells in place the worst SRAM input path on
+  clk_core keeps +212 ps at SS at 1 GHz (the flow's timer on the routed
+  layout of signoff_07; +228 ps before, in grade_01).
 - Scan hops. A chain joins QN to SI directly, so a hop's hold slack is the
   launching flop's clock-to-Q less the skew between the two flops' clocks. A
   hop within one leaf net of the clock tree passes; one between leaves can

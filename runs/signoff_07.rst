@@ -141,7 +141,11 @@ What moved and why:
   figure too. The 10 ps uncertainty in the constraints and the 10 ps flow
   margin are unchanged.
 - Setup at 1 GHz rose by 1.7 ps; at 800 MHz it fell by 6.3 ps and keeps
-  +164 ps. The SRAM delay cells cost setup only where paths
+  +164 ps. By path group at 1 GHz (``scripts/path_groups.tcl`` on the routed
+  database with extracted wires, the flow's timer): issue loop +69.7, CAM
+  +94.7, RwD +78.7, SRAM inputs on clk_core +212.4 (grade_01's routed layout:
+  +227.8), SRAM outputs on clk_mem +535.7, ports +31.3, other
+  +55.8 ps. The SRAM delay cells cost setup only where paths
   had several hundred ps to spare.
 - Power fell at both grades, by 0.77 mW and 0.97 mW, almost all in the hold
   cells (0.69 and 0.86 mW) and in the combinational logic (0.09 and 0.11
