@@ -917,7 +917,11 @@ and at the slow corner in setup. The SRAM clock pins sit on the core tree
 and the drain registers that capture their read data sit on clk_mem, so
 these pairs are the ones most at risk. We aim the tree at equal arrival and
 treat 80 ps as the limit. Our own report gives the clock arrival at every
-crossing register pair at SS, and its figures are recorded in runs/.
+crossing register pair at SS, and its figures are recorded in runs/. On the
+release 2.1 layout (run signoff_07) clk_core insertion is 328.6 ps at SS and
+201.6 ps at FF, skew within clk_core 32.2 ps at SS, and the worst of the
+1,343 crossing pairs 21.0 ps at SS and 15.9 ps at FF, both from data bank 1's
+clock pin to a drain register. No clock offset is scheduled (see "Hold").
 
 Hold
 ~~~~
