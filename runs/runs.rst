@@ -317,3 +317,12 @@ bounding box.
      - 0
      - 1,734 (notch only)
      - 16,735 / 52.4 %
+   * - release_2_1
+     - 98a057f
+     - release run from a clean checkout, SIGNOFF PASS with the release bars for bise and bise_1ghz, own checks of both grades and views pass
+     - +34.2 (1 GHz), +164.2 (800 MHz)
+     - 0
+     - +7.9 (FF, both modes)
+     - 0
+     - 1,734 (notch only)
+     - 16,735 / 52.4 %
