@@ -83,9 +83,9 @@ input port (the cell's input comes from the port through repeaters only).
      - 1,215
      - 11,638
 
-All are BUFx2 (7,863) or BUFx4 (3,775) in RVT. The issue's count of 11,476
-is the hold* cells; the 162 shift-mode delay cells (BUFx2, three for each of
-54 register-port inputs) come on top. The 11,638 cells take 958.5 um2 of the
+All are BUFx2 (7,863) or BUFx4 (3,775) in RVT. The count of 11,476 hold buffers
+is the hold* cells; the 162 shift-mode delay cells (BUFx2, two or three for
+each of 56 inputs short of shift-mode hold) come on top. The 11,638 cells take 958.5 um2 of the
 10,043.9 um2 of standard cells (66,616 cells without fillers, decaps and taps).
 
 Hold slack before repair

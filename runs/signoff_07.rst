@@ -128,7 +128,7 @@ given once.
 
 What moved and why:
 
-- Hold cells fell by 79 %, under the job's bar of 5,738. 9,188 fewer cells
+- Hold cells fell by 79 %, under the target of 5,738. 9,188 fewer cells
   were placed: 9,143 fewer hold cells and 45 fewer other cells. Of the 2,495
   hold cells, 2,235 are the kit's delay cells (HB1xp67 to HB4xp67) and
   260 are buffers.
