@@ -69,6 +69,12 @@ set placed [delete_from_list [get_cells -hierarchical *] [all_registers -cells]]
 set gates [get_cells -quiet -filter "ref_name =~ ICG*" $placed]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# The metal revision's tie pairs stay as written, the unused cell of each pair too, and their outputs are not
+# folded into the logic they feed, so that a metal revision can move each bit to the other cell.
+set ties [get_cells -quiet -filter "ref_name =~ TIE*" $placed]
+if {[llength $ties] != 8} { error "[llength $ties] tie cells of the metal revision, expected 8" }
+set_dont_touch $ties
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_file
 
