@@ -36,8 +36,8 @@ include $(wildcard scripts/checks.mk)
 CI_DIR ?= $(BUILD)/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: check check-function check-early check-equivalence
-check: check-function bench-4state place check-equivalence check-early check-floorplan dft-checks
+.PHONY: check check-function check-early check-equivalence check-spares
+check: check-function bench-4state place check-equivalence check-early check-floorplan dft-checks check-spares
 	@echo "CHECK PASS"
 
 # Coverage and mutants once, at 800 MHz; the 1 GHz grade runs the same bench at its own clk_core period.
@@ -48,6 +48,10 @@ check-function:
 check-equivalence: $(PNR_DIR)/3_place.odb
 	$(write_netlist)
 	$(MAKE) equivalence EQ_NETLIST=$(DFT_DB_NETLIST) EQ_DIR=$(PNR_DIR)/equivalence
+
+# The spares' reach on the placed design, with the same script that judges the routed one.
+check-spares: $(PNR_DIR)/3_place.odb
+	$(MAKE) spare-reach SPARE_DEF=$(PNR_DIR)/3_place.def
 
 check-early: $(PNR_DIR)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_place.def --out $(CI_DIR)/early

@@ -68,7 +68,7 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/pdn.sha256 $(PNR_DIR)/1_floorplan.odb
 
 # PLACEMENT
 $(PNR_DIR)/place.sha256: $(PNR_DIR)/pdn.sha256 FORCE
-	$(call content_stamp,$< $(PNR_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(PNR_EXE))
+	$(call content_stamp,$< $(PNR_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl,$(PNR_EXE))
 
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/place.sha256 $(PNR_DIR)/2_pdn.odb
 	$(call pnr_stage,flow/place.tcl,$(PNR_DIR)/place.log)
@@ -210,7 +210,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS ?= $(TOP) $(TOP)_1ghz
 signoff: $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/bise_route.jpg
 	status=0; for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
-	$(MAKE) eco clock-report shift-report check-floorplan route-markers || status=1; \
+	$(MAKE) eco clock-report shift-report check-floorplan route-markers spare-reach || status=1; \
 	$(MAKE) dft-checks DFT_DB=$(PNR_DIR)/8_eco.odb || status=1; \
 	$(MAKE) bench-4state || status=1; exit $$status
 

@@ -17,7 +17,7 @@ HANDOFF_LIBS := $(foreach corner,$(MODEL_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) \
     $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_physical.v \
     $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
-    $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+    $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) $(HANDOFF_DIR)/$(TOP)_spares.csv
 
 .PHONY: handoff check-views views-update
 
@@ -52,6 +52,11 @@ $(HANDOFF_ABSTRACT) &: $(HANDOFF_INPUTS)
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/model_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_SDC_INPUTS)
 	$(call handoff_step,model,HANDOFF_CORNER=$* HANDOFF_SDC=constraints/$(TOP)_func.sdc,$(HANDOFF_DIR)/model_$*.log,\
 	    $(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_DIR)/model_$*.sdc)
+
+# SPARE MAP
+$(HANDOFF_DIR)/$(TOP)_spares.csv: $(HANDOFF_INPUTS)
+	$(call handoff_step,spares,,$(HANDOFF_DIR)/spares.log,$@)
+	grep "^spares:" $(HANDOFF_DIR)/spares.log
 
 # PARASITICS
 # One session a sign-off corner, extracted for timing.
@@ -91,7 +96,7 @@ check-views:
 views-update: $(HANDOFF_VIEWS)
 	$(MAKE) check-views
 	@mkdir -p $(VIEWS_DIR)
-	cp $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) $(VIEWS_DIR)/
+	cp $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(TOP)_spares.csv $(VIEWS_DIR)/
 
 # Sign-off compares the committed views with these, so it needs them built.
 signoff: $(HANDOFF_VIEWS)

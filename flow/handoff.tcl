@@ -164,5 +164,66 @@ switch $step {
       "Constraints of $top in the $mode mode, resolved on $source_db at $corner by make handoff (flow/handoff.tcl)."
   }
 
+  spares {
+    # SPARE MAP
+    # Every spare cell and metal revision tie cell with its place, and for a spare flop the clock whose
+    # ungated net feeds its tree branch.
+    set roots [dict create]
+    foreach {clock root} $spare_clock_roots { dict set roots $root $clock }
+    proc clock_of {iterm roots} {
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver {}
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq {}} break
+        if {[dict exists $roots [$driver getName]]} { return [dict get $roots [$driver getName]] }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+          set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+          set net [[$driver findITerm A] getNet]
+        } else {
+          break
+        }
+      }
+      error "no clock root behind [[$iterm getInst] getName]"
+    }
+    set rows {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set master [$inst getMaster]
+      if {[regexp {^spare_\d+_} $name]} {
+        set use spare
+      } elseif {[regexp $metal_rev_pattern $name -> bit level]} {
+        set use "metal_rev\[$bit\]"
+      } else {
+        continue
+      }
+      set clock -
+      if {[$master isSequential]} { set clock [clock_of [$inst findITerm CLK] $roots] }
+      set driven -
+      if {$use ne "spare"} {
+        set driven free
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+            set driven used
+          }
+        }
+      }
+      lassign [$inst getLocation] x y
+      lappend rows [list [string map {\\ {}} $name] [$master getName] $use $driven $clock \
+                      [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]] [$inst getOrient]]
+    }
+    if {[llength $rows] == 0} { error "no spare cells in $source_db" }
+    set handle [open $out/${top}_spares.csv w]
+    puts $handle "# Spare cells and metal revision tie cells of $top from $source_db, written by make handoff (flow/handoff.tcl)."
+    puts $handle "instance,cell,use,metal_rev_state,clock,x_um,y_um,orientation"
+    foreach row [lsort -dictionary -index 0 $rows] { puts $handle [join $row ,] }
+    close $handle
+    puts "spares: [llength $rows] cells in the map"
+  }
+
   default { error "no step $step" }
 }

@@ -5,6 +5,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # FIRST PLACEMENT
 global_placement -density $place_density
 
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
 

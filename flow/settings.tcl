@@ -104,6 +104,43 @@ set scan_chain_count 16
 set scan_exclude_patterns {^u_clkrst[./]}
 set scan_band_height 5.4               ;# serpentine rows within one chain
 
+# SPARE CELLS
+# One group of x1 cells for metal-only repairs, with its own tie cells. Groups stand on a checkerboard lattice
+# over the rows, so that every cell lies within the reach of a group's middle, and at a finer step over the
+# macros' pin edges and the drain and register logic. A group carries clk_mem or clk_reg flops only where
+# registers of that clock make up a quarter of those around it and its divider gate is near, and clk_core
+# flops everywhere else.
+set spare_cells {
+  inverter_0  INVx1_ASAP7_75t_R
+  inverter_1  INVx1_ASAP7_75t_R
+  nand_0      NAND2x1_ASAP7_75t_R
+  nand_1      NAND2x1_ASAP7_75t_R
+  nor_0       NOR2x1_ASAP7_75t_R
+  nor_1       NOR2x1_ASAP7_75t_R
+  aoi         AOI22x1_ASAP7_75t_R
+  oai         OAI22x1_ASAP7_75t_R
+  xor         XOR2x1_ASAP7_75t_R
+  mux_0       AO22x1_ASAP7_75t_R
+  mux_1       AO22x1_ASAP7_75t_R
+  buffer      BUFx2_ASAP7_75t_R
+}
+set spare_scan_flop SDFHx1_ASAP7_75t_L           ;# the chains' flop, without reset
+set spare_reset_flop DFFASRHQNx1_ASAP7_75t_R     ;# the design's flop with asynchronous reset and set
+set spare_scan_mux AO22x1_ASAP7_75t_R            ;# as scan insertion builds it for that flop
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_reach 20.0                   ;# um, Manhattan, from any placed cell to a group's middle
+set spare_step 17.0                    ;# um between lattice points, so at most 17 um from a point
+set spare_dense_step 10.0              ;# um, the finer lattice
+set spare_pin_strip 12.0               ;# um of rows beside a macro pin edge that take the finer lattice
+set spare_divided_reach 100.0          ;# um, divided-clock spares from their divider gate
+set spare_clock_roots {
+  clk_core u_clkrst.u_root_mux.u_cell
+  clk_mem  u_clkrst.u_mem_gate.u_cell
+  clk_reg  u_clkrst.u_reg_gate.u_cell
+}
+set metal_rev_pattern {^u_regs\.u_metal_rev\.g_bit\\?\[(\d)\\?\]\.u_(high|low)$}
+
 # PLACEMENT
 # Unconstrained endpoints that are expected, and that the flow's check of the constraints lets pass. The
 # forwarded clock ports carry a generated clock and no data. The first synchronizer stages of rst_mem_n and

@@ -92,3 +92,17 @@ bench-4state-grade:
 	        || status=$$?; echo $$status > $(BENCH4_DIR)/logs/$$name.log.status; \
 	done < $(BENCH4_DIR)/runs.txt
 	$(PYTHON) scripts/bench_4state.py report --out $(BENCH4_DIR) --report $(BENCH4_DIR)/report.txt
+
+# SPARE REACH
+# Every placed cell within reach of a spare group's middle, on the routed DEF unless SPARE_DEF names another.
+SPARE_DEF ?= $(PNR_DIR)/8_eco.def
+SPARE_REACH ?= 20
+SPARE_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: spare-reach
+spare-reach:
+	@test -f $(SPARE_DEF) || { echo "FAIL: no DEF $(SPARE_DEF)"; exit 1; }
+	@mkdir -p $(DFT_DIR)
+	$(PYTHON) scripts/spare_reach.py --def $(SPARE_DEF) --lef $(SPARE_LEFS) --reach $(SPARE_REACH) \
+	    --report $(DFT_DIR)/spare_reach.txt

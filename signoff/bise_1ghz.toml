@@ -48,6 +48,10 @@ built = "build/handoff/bise_SS.lib"
 committed = "views/bise_FF.lib"
 built = "build/handoff/bise_FF.lib"
 
+[[rebuilt]]
+committed = "views/bise_spares.csv"
+built = "build/handoff/bise_spares.csv"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
