@@ -101,6 +101,40 @@ proc nearest_leaf {source x y} {
   return [lindex $best 0]
 }
 
+# MACRO FEEDS
+# A macro hangs two buffers below a leaf's feed net where a register leaf hangs one, and the feeds of the
+# leaves around a macro arrive up to about 40 ps apart at SS. Of the leaves within macro_feed_reach of the
+# nearest one, a macro takes the one whose feed arrives first, so that it does not become the latest sink of
+# its tree and the hold need at its inputs stays small.
+estimate_parasitics -placement
+set feed_arrivals [dict create]
+foreach leaf $leaf_nets {
+  lassign $leaf net source driver
+  set feed_driver [driver_of [[$driver findITerm A] getNet]]
+  if {$feed_driver eq {}} continue
+  dict set feed_arrivals $driver [get_property [sta::db_to_sta_pin $feed_driver] arrival_max_rise]
+}
+
+proc macro_leaf {source x y} {
+  set nearest [nearest_leaf $source $x $y]
+  lassign [[lindex $nearest 2] getLocation] leaf_x leaf_y
+  set reach [expr {abs($leaf_x - $x) + abs($leaf_y - $y) + round($::macro_feed_reach * $::dbu)}]
+  set best $nearest
+  set best_arrival [dict get $::feed_arrivals [lindex $nearest 2]]
+  foreach leaf $::leaf_nets {
+    lassign $leaf net leaf_source driver
+    if {$leaf_source ne $source || ![dict exists $::feed_arrivals $driver]} continue
+    lassign [$driver getLocation] leaf_x leaf_y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach} continue
+    set arrival [dict get $::feed_arrivals $driver]
+    if {$arrival < $best_arrival} {
+      set best $leaf
+      set best_arrival $arrival
+    }
+  }
+  return $best
+}
+
 # SRAM CLOCKS ON
 # Each macro gets a buffer of its own at its clock pins, fed from the net ahead of the nearest leaf buffer, so
 # that its clock arrives with the registers' and not after a long leaf wire.
@@ -111,7 +145,7 @@ set groups [dict create]
 dict for {inst entries} $macro_clocks {
   lassign [lindex $entries 0] iterm source
   lassign [$iterm getAvgXY] found x y
-  lassign [nearest_leaf $source $x $y] leaf_net leaf_source leaf_driver
+  lassign [macro_leaf $source $x $y] leaf_net leaf_source leaf_driver
   dict lappend groups [[$leaf_driver findITerm A] getNet] [list $x $y]
 }
 set branches [dict create]
@@ -130,7 +164,7 @@ set handle [open $reports/cts_macro_clocks.txt w]
 dict for {inst entries} $macro_clocks {
   lassign [lindex $entries 0] iterm source
   lassign [$iterm getAvgXY] found x y
-  lassign [nearest_leaf $source $x $y] leaf_net leaf_source leaf_driver
+  lassign [macro_leaf $source $x $y] leaf_net leaf_source leaf_driver
   set feed [dict get $branches [[$leaf_driver findITerm A] getNet]]
   set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
   set net [new_net ${name}_net]
@@ -139,7 +173,8 @@ dict for {inst entries} $macro_clocks {
   set buffer_x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $outside - 1000 : [$box xMax] + $outside}]
   add_clock_buffer $name $macro_clock_buffer $feed $net $buffer_x $y
   foreach entry $entries { [lindex $entry 0] connect $net }
-  puts $handle [format "%-45s fed from %-30s beside %s" [$inst getName] [$feed getName] [$leaf_driver getName]]
+  puts $handle [format "%-45s fed from %-30s beside %-30s feed at %.1f ps" [$inst getName] [$feed getName] \
+                  [$leaf_driver getName] [dict get $feed_arrivals $leaf_driver]]
 }
 close $handle
 

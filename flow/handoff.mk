@@ -58,6 +58,13 @@ $(HANDOFF_DIR)/$(TOP)_spares.csv: $(HANDOFF_INPUTS)
 	$(call handoff_step,spares,,$(HANDOFF_DIR)/spares.log,$@)
 	grep "^spares:" $(HANDOFF_DIR)/spares.log
 
+# The spare groups and the metal revision tie cells over the routed outline.
+.PHONY: spare-picture
+spare-picture: $(PNR_DIR)/bise_spares.svg
+
+$(PNR_DIR)/bise_spares.svg: $(HANDOFF_DIR)/$(TOP)_spares.csv scripts/spare_map.py scripts/spare_reach.py
+	$(PYTHON) scripts/spare_map.py --def $(HANDOFF_DEF) --lef $(SPARE_LEFS) --spares $< --reach $(SPARE_REACH) --out $@
+
 # PARASITICS
 # One session a sign-off corner, extracted for timing.
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_INPUTS)

@@ -167,25 +167,28 @@ switch $step {
   spares {
     # SPARE MAP
     # Every spare cell and metal revision tie cell with its place, and for a spare flop the clock whose
-    # ungated net feeds its tree branch.
+    # ungated net feeds its tree branch, with the tree cells between them. A spare flop behind a clock gate
+    # other than its domain's divider would clock only while that gate is open, so the map is not written.
     set roots [dict create]
     foreach {clock root} $spare_clock_roots { dict set roots $root $clock }
     proc clock_of {iterm roots} {
       set net [$iterm getNet]
+      set path {}
       for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set driver {}
         foreach term [$net getITerms] {
           if {[$term isOutputSignal]} { set driver [$term getInst] }
         }
         if {$driver eq {}} break
-        if {[dict exists $roots [$driver getName]]} { return [dict get $roots [$driver getName]] }
+        if {[dict exists $roots [$driver getName]]} {
+          return [list [dict get $roots [$driver getName]] [join [lreverse $path] " "]]
+        }
         set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} {
-          set net [[$driver findITerm CLK] getNet]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+          lappend path [$driver getName]
           set net [[$driver findITerm A] getNet]
         } else {
-          break
+          error "[[$iterm getInst] getName] is clocked through [$driver getName] ($master)"
         }
       }
       error "no clock root behind [[$iterm getInst] getName]"
@@ -202,7 +205,8 @@ switch $step {
         continue
       }
       set clock -
-      if {[$master isSequential]} { set clock [clock_of [$inst findITerm CLK] $roots] }
+      set tree -
+      if {[$master isSequential]} { lassign [clock_of [$inst findITerm CLK] $roots] clock tree }
       set driven -
       if {$use ne "spare"} {
         set driven free
@@ -214,12 +218,12 @@ switch $step {
       }
       lassign [$inst getLocation] x y
       lappend rows [list [string map {\\ {}} $name] [$master getName] $use $driven $clock \
-                      [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]] [$inst getOrient]]
+                      [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]] [$inst getOrient] $tree]
     }
     if {[llength $rows] == 0} { error "no spare cells in $source_db" }
     set handle [open $out/${top}_spares.csv w]
     puts $handle "# Spare cells and metal revision tie cells of $top from $source_db, written by make handoff (flow/handoff.tcl)."
-    puts $handle "instance,cell,use,metal_rev_state,clock,x_um,y_um,orientation"
+    puts $handle "instance,cell,use,metal_rev_state,clock,x_um,y_um,orientation,clock_tree_cells"
     foreach row [lsort -dictionary -index 0 $rows] { puts $handle [join $row ,] }
     close $handle
     puts "spares: [llength $rows] cells in the map"

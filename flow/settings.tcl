@@ -170,6 +170,7 @@ set clock_max_skew 40                  ;# ps, half the skew limit, the rest for 
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_branch_buffer BUFx24_ASAP7_75t_L
+set macro_feed_reach 20.0              ;# um beyond the nearest leaf within which a macro takes the earliest feed
 set forwarded_ports {drain_clk drain_* reg_clk reg_*}   ;# forwarded clock and the ports timed against it
 set forwarded_buffer BUFx2_ASAP7_75t_L      ;# slow on purpose: reg_clk came 1 ps early for output hold in the shift mode at FF
 set forwarded_delay {reg_clk 1}          ;# buffers ahead of the port buffer: reg_clk still came 2.5 ps early there
