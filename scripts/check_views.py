@@ -9,6 +9,11 @@ from pathlib import Path
 # Model arcs may differ from the block's own figures by this much, because the model's tables are read
 # between their load points by straight lines.
 TOLERANCE_PS = 1.0
+# The model's minimum period removes less common clock pessimism than the timer where the worst register
+# path starts and ends on one leaf of the tree (4.2 ps at SS on the release 2.2 layout, whose worst path shares
+# its leaf; equal on layouts whose worst path spans two leaves). A longer period than the block's only asks
+# more of the parent, so it may read up to this share of the period over the block's, and never under it.
+PERIOD_PESSIMISM_SHARE = 0.01
 # Sign-off's load on every output, which the block's timing was read at.
 OUTPUT_LOAD_FF = 4.0
 OBSTRUCTED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8"]
@@ -147,7 +152,8 @@ class Model:
 
 
 def check_timing(report, liberty_paths, timing_paths):
-    report.note(f"MODEL ARCS AGAINST THE ROUTED BLOCK, tolerance {TOLERANCE_PS} ps")
+    report.note(f"MODEL ARCS AGAINST THE ROUTED BLOCK, tolerance {TOLERANCE_PS} ps, minimum period up to "
+                f"{100 * PERIOD_PESSIMISM_SHARE:.0f} % over the block's and never under it")
     report.note(f"{'':4} {'corner port':34} {'arc':12} {'edge':5} {'model':>9} {'block':>9} {'diff':>7}")
     models = {}
     for path in liberty_paths:
@@ -187,7 +193,11 @@ def check_timing(report, liberty_paths, timing_paths):
                 continue
             modelled = pick(values)
             difference = modelled - block
-            report.verdict(abs(difference) <= TOLERANCE_PS, f"{corner} {interface}:{port}",
+            if arc == "minimum_period":
+                within = -TOLERANCE_PS <= difference <= max(TOLERANCE_PS, PERIOD_PESSIMISM_SHARE * block)
+            else:
+                within = abs(difference) <= TOLERANCE_PS
+            report.verdict(within, f"{corner} {interface}:{port}",
                            f"{arc:12} {edge:5} {modelled:9.2f} {block:9.2f} {difference:+7.2f}")
             compared += 1
             seen.add((corner, interface))
