@@ -2,9 +2,11 @@
 """Power on the workload by group, from one sign-off run's power figures and its per-instance table.
 
 The sign-off command reports total, macro, clock network, sequential and combinational power at TT on its
-workload. This script reads those figures from the run's report.json and adds one group that sign-off does not
-give: the cells that the layout added for hold (instances named hold* or shift_delay*), summed from the same
-run's per-instance table (power/instances.tsv), and taken out of the combinational group, to which they belong.
+workload. This script reads those figures from the run's report.json and adds two groups that sign-off does not
+give, summed from the same run's per-instance table (power/instances.tsv): the cells that the layout added for
+hold (instances named hold* or shift_delay*), taken out of the combinational group, and the spare cells
+(instances named spare_NN_*), whose flops are taken out of the sequential group and the rest out of the
+combinational one.
 Nothing is computed anew: the activity and the parasitics are sign-off's.
 
 Usage: power_groups.py --run DIR [--run DIR ...] [--label NAME ...] --report FILE
@@ -17,6 +19,8 @@ import re
 import sys
 
 HOLD = re.compile(r"^(hold|shift_delay)")
+SPARE = re.compile(r"^spare_\d+_")
+FLOP = re.compile(r"^(SDF|DFF)")
 FIGURES = [("macros", "macro_power_mw"), ("clock network", "clock_power_mw"), ("registers", "sequential_power_mw"),
            ("combinational", "combinational_power_mw")]
 
@@ -41,6 +45,9 @@ def read_run(folder):
     period = figures.get("period_clk_core_ns")
     hold_w = 0.0
     hold_cells = 0
+    spare_flop_w = 0.0
+    spare_gate_w = 0.0
+    spare_cells = 0
     rows = 0
     with open(table_path) as handle:
         reader = csv.reader(handle, delimiter="\t")
@@ -58,15 +65,23 @@ def read_run(folder):
             if HOLD.match(row[0]):
                 hold_w += total
                 hold_cells += 1
+            elif SPARE.match(row[0]):
+                spare_cells += 1
+                if FLOP.match(row[1]):
+                    spare_flop_w += total
+                else:
+                    spare_gate_w += total
     if rows == 0:
         fail(f"{table_path} lists no instance")
     groups = {name: figures[key] for name, key in FIGURES}
     groups["hold cells"] = hold_w * 1000.0
-    groups["combinational"] -= groups["hold cells"]
-    if groups["combinational"] < 0:
-        fail(f"{folder}: hold cells draw more than the combinational group")
+    groups["spare cells"] = (spare_flop_w + spare_gate_w) * 1000.0
+    groups["combinational"] -= groups["hold cells"] + spare_gate_w * 1000.0
+    groups["registers"] -= spare_flop_w * 1000.0
+    if groups["combinational"] < 0 or groups["registers"] < 0:
+        fail(f"{folder}: hold or spare cells draw more than their sign-off group")
     return {"name": report.get("name", folder), "period": period, "groups": groups, "total": figures["power_mw"],
-            "hold_cells": hold_cells}
+            "hold_cells": hold_cells, "spare_cells": spare_cells}
 
 
 def main():
@@ -79,14 +94,15 @@ def main():
         fail("give one --label for each --run, or none")
     runs = [read_run(folder) for folder in args.run]
     labels = args.label or [f"{run['name']} {run['period']} ns" for run in runs]
-    names = [name for name, _ in FIGURES[:-1]] + ["combinational", "hold cells"]
-    lines = ["# power on sign-off's workload at TT by group, mW (scripts/power_groups.py); combinational without the",
-             "# hold cells, which are summed from sign-off's per-instance table",
+    names = [name for name, _ in FIGURES[:-1]] + ["combinational", "hold cells", "spare cells"]
+    lines = ["# power on sign-off's workload at TT by group, mW (scripts/power_groups.py); registers and combinational",
+             "# without the hold and spare cells, which are summed from sign-off's per-instance table",
              f"{'group':<16}" + "".join(f"{label:>22}" for label in labels)]
     for name in names:
         lines.append(f"{name:<16}" + "".join(f"{run['groups'][name]:>22.2f}" for run in runs))
     lines.append(f"{'total':<16}" + "".join(f"{run['total']:>22.2f}" for run in runs))
     lines.append(f"{'hold cells (n)':<16}" + "".join(f"{run['hold_cells']:>22d}" for run in runs))
+    lines.append(f"{'spare cells (n)':<16}" + "".join(f"{run['spare_cells']:>22d}" for run in runs))
     for run in runs:
         if abs(sum(run["groups"].values()) - run["total"]) > 0.01 * run["total"]:
             fail(f"{run['name']}: groups add to {sum(run['groups'].values()):.2f} mW against {run['total']:.2f}")
