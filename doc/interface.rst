@@ -214,7 +214,14 @@ Rules:
 - **Release against a new request.** A new request to a line whose held
   requests are still being released hits the entry and is held behind them.
 - **Full hold queue.** With 32 requests held, m2s_req_ready stays low until
-  one is released. BIConflict, BIRsp and RwD are not affected.
+  one is released. BIConflict, BIRsp and RwD are not affected. Ready falls
+  early enough that a request which hits always finds room, so it can be
+  low with up to two entries free (a request in its match cycle counts as
+  held). While the queue has room and ha_req_ready is high, m2s_req_ready
+  is never low in two cycles running.
+- **Held before the read.** The walker can enter a line up to a whole table
+  ahead of its snoop-filter read while reads wait, so a request to a line
+  whose read has not been sent yet may be held.
 
 While ha_req_ready is low, forwarded requests wait in order in a short queue
 before the ha_req output register, and m2s_req_ready falls early enough that
