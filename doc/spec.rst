@@ -1214,13 +1214,16 @@ each run adds to that.
        send requests after the last release has left and after the entry
        must be free. CNT_HELD must grow by the held requests alone, and at
        least 500 misses must have been timed, each on ha_req from the third
-       edge after its transfer. From the seventh epoch through the chains
+       edge after its transfer. From the fifth epoch through the chains
        the snoop filter answers each read up to 100 cycles after it is due,
        half of them at once so that waiting answers go back to back, and
        holds sf_req_ready low for 1 to 60 cycles at random, and every line
-       of each closed region must have been read and answered. The first six
-       epochs keep 3 cycles, since their alternation check counts only the
-       requests known to be held.
+       of each closed region must have been read and answered. The first
+       four epochs keep 3 cycles. The alternation check counts against the
+       hold queue every request that may be held, which includes requests
+       to lines entered ahead of a waiting read, so it stays on in the fifth
+       and sixth epochs, and it must judge at least 20 refused input cycles
+       there.
      - R5, case 2
    * - test=birsp_errors
      - Unexpected BIRsp while the expected answers are held back: a BIRspS,
