@@ -627,7 +627,9 @@ Register map
      - ID
      - RO
      - 0x0B15_E001
-     - block identifier
+     - bits 31:4 block identifier (0x0B15_E00), which software matches
+       alone; bits 3:0 METAL_REV, 1 in the base layers and changed only by
+       a metal revision
    * - 0x04
      - CTRL
      - RW
