@@ -741,3 +741,8 @@ every tracker entry is idle. STATUS.WALK_DONE rises when the walker writes
 the conflict-table entry of the region's last line, which can come up to
 CT_DEPTH lines ahead of that line's snoop-filter read. Held requests may still be draining when it
 closes. Logging of region writebacks stops when the epoch closes.
+
+Once every line has been read and answered by the snoop filter, the BIRspI
+that retires the last line closes the epoch two core cycles later. With that
+BIRspI transferred at edge n, a MemWr to the region transferred at edge n+1
+or n+2 is still logged, and one transferred at n+3 or later is not.
