@@ -1281,6 +1281,11 @@ each run adds to that.
        transferred first and the MemWr only after the close, and it must
        reach ha_rwd unlogged, with CNT_LOGGED unchanged. With A still waiting
        for host 2, a MemWr to B after B retired must be logged.
+
+       Four more two-line epochs time a MemWr against the close. It follows
+       the BIRspI that retires the last line by 1 to 4 core cycles, and it
+       must drain and count in CNT_LOGGED after 1 or 2 cycles and must not
+       after 3 or 4.
      - R1, case 1, case 2, case 3, case 4, case 5, case 6
    * - test=walk_race
      - Requests to a line around its snoop-filter read. In sixteen one-line
