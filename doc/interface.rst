@@ -559,6 +559,15 @@ its transfer on the drain port has happened. Each transfer is recorded in a
 clk_mem register that rst_mem_n does not clear, from which the core frees the
 line, so a drain reset neither loses nor repeats a line.
 
+The drain reads the log at most four lines ahead of the port, counting a
+line from its bank read until its transfer. A drain reset discards the lines
+read and not yet transferred, and the log reads them again after the reset,
+so each rst_mem_n repeats at most four log reads. When a reset ends with a
+line in the log banks, the first read comes in the first read slot after the
+end edge, drain_valid rises at the second drain_clk edge after the end edge,
+and the line can be transferred at the third (six clk_core cycles after the
+end edge).
+
 Logged write against a drain read: the log banks are single-port. Core
 cycles are paired into slots aligned to clk_mem. The first cycle of a slot
 can write one logged line; the second, which ends on a clk_mem edge, reads
