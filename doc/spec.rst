@@ -250,8 +250,10 @@ The six banks are enabled together, and only in the cycles that use them:
 the first cycle of a slot that writes a logged line and the second cycle of
 a slot that reads a line for the drain. Each line is read once, and
 again only if a drain reset finds it read but not transferred (see "Minimum
-lengths"). In every other cycle the banks are idle, so an engine with nothing
-to log or drain enables no bank.
+lengths"). The drain takes up to four lines ahead of the port (the read data
+register, the output register and two holding entries), so a drain reset
+repeats at most four reads. In every other cycle the banks are idle, so an
+engine with nothing to log or drain enables no bank.
 
 Each line has eight SEC-DED (72,64) words. The data goes to the four
 256x128 banks, the 64 check bits to one 256x64 bank, and a 64-bit metadata
@@ -1100,7 +1102,10 @@ banks' enable rule of "Log and drain" in every run:
   reset came after that point;
 - once every accepted RwD has been forwarded and every logged line drained
   for more than four core cycles, no bank is enabled and the banks have
-  written exactly the lines drained.
+  written exactly the lines drained;
+- the banks are read at most four lines ahead of the drain port, each drain
+  reset repeats only the reads that it found ahead (at most four), and with
+  nothing left to drain every read has been transferred or repeated.
 
 The monitors also check the end
 of every reset as the interface document, section "Reset effects", states
@@ -1108,7 +1113,9 @@ it. After rst_core_n the ports stay idle up to the edge where it ends, and in
 the next cycle the engine offers nothing and takes every input offered.
 reg_ack and drain_valid stay low from the edge after their synchronized reset
 acts to the edge after it ends, and no ack comes sooner than two reg_clk
-edges after its request was first sampled out of reset. The table gives what
+edges after its request was first sampled out of reset. A drain reset that
+ends with a line in the log banks must offer it at the third drain_clk edge
+after the end and not before. The table gives what
 each run adds to that.
 
 .. list-table::
@@ -1240,7 +1247,9 @@ each run adds to that.
        round of three and 2 to 6 in the others. In odd rounds the drain and the
        writebacks keep moving at half rate through the reset. The reset must
        clear the drain output stage, and each logged line must drain once and
-       in order, with the core state unchanged.
+       in order, with the core state unchanged. The first line after each
+       of the twelve resets must be timed, and the resets must repeat some
+       reads (38 to 44 over seeds 1 to 20, four after most resets).
      - R11, case 3, case 5
    * - test=ecc
      - ECC_INJECT is tried first. SINGLE and DOUBLE on random data and on
