@@ -369,12 +369,13 @@ it. The RTL did not change, so the grade adds no RTL row.
      - A host replies in a fixed time, so at 1 GHz it spans 25 % more cycles
        of the conflict-table loop. Does CT_DEPTH 32 still cover it?
      - CT_DEPTH 32 keeps one BISnp per cycle while the host answers within
-       16 cycles under traffic: 20 ns at 800 MHz, 16 ns at 1 GHz. A 15 ns
-       host (12 cycles at 800 MHz) takes 15 cycles at 1 GHz and still keeps
-       the full rate, with one entry to spare. The testbench's host answers
-       in 12 cycles at both grades, so no run measures that margin at 1 GHz.
-     - specification, "Conflict-table depth"; listed as a weakness in the
-       README
+       18 cycles under traffic: 22.5 ns at 800 MHz, 18 ns at 1 GHz. The loop
+       was first counted as 16 + H, and counted again from the RTL it is
+       14 + H at the testbench's snoop filter. A 16 ns host keeps the full
+       rate at 1 GHz with two entries to spare, and a 20 ns host lowers it
+       to 32/34.
+     - specification, "Conflict-table depth"; test=full (hosts of 16 ns and
+       20 ns at each grade)
 
 Hold and area recovery review
 -----------------------------

@@ -615,45 +615,60 @@ Conflict-table depth
 A conflict-table entry is busy from the walker's write until its line
 retires. The walker gets one BISnp per core cycle only while an entry is free
 every cycle, so the rate is min(1, CT_DEPTH / loop), where loop is the time an
-entry is busy. With one owner per line (the worst case for the table) and the
-testbench's latencies, the loop of the RTL, counted in clock edges from the
-entry's write, is:
+entry is busy. With one owner per line (the worst case for the table), a
+snoop filter that answers S cycles after the read and a host that answers
+H cycles after the BISnp, the loop of the RTL, counted in clk_core edges from
+the entry's write, is:
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - core cycles
-   * - table write to sf_req transfer
+   * - table write to sf_req transfer (read queue and sf_req output
+       register)
      - 2
-   * - to sf_rsp transfer (snoop filter 3 cycles in the testbench)
+   * - to sf_rsp transfer (snoop filter, 3 in the testbench)
+     - S
+   * - answer register, tracker allocation, address read and BISnp output
+       register, to BISnp transfer
      - 4
-   * - check, tracker allocation, address read and BISnp output register,
-       to BISnp transfer
-     - 4
-   * - to BIRsp transfer (host 12 cycles in the testbench)
-     - 13
-   * - retire and entry freed
+   * - to BIRsp transfer (host, 12 in the testbench)
+     - H
+   * - BIRsp register, retire and entry freed
      - 1
    * - next write of the entry
      - 1
    * - loop
-     - 25
+     - 8 + S + H (23 in the testbench)
 
-A line with k owners keeps its entry for 24 + k cycles and yields k BISnp, so
-more owners only help. The read guard of the walker adds up to three cycles
-when requests to the line are in flight at its write, which makes the loop
-about 28 under request traffic. The rate is therefore 1 for CT_DEPTH of 28 or
-more, and 16/25 at 16 (0.59 was measured on the unit at 16). At the chosen 32
-the table has four entries to spare under traffic, and a host may take up to
-about 16 cycles to reply before the rate drops.
+A line with k owners keeps its entry for 7 + S + H + k cycles and yields k
+BISnp, so more owners only help. The walker sends a line's read only once
+every request that had entered the request path by the line's write has been
+accepted on ha_req. This read guard adds up to three cycles under request
+traffic, so the loop is about 26 at the testbench's latencies. The rate is
+therefore 1 for CT_DEPTH of 26 or more, and 16/26 at 16 (0.59 was measured
+on the unit at 16). At the chosen 32 the table has six entries to spare under
+traffic.
 
-Under traffic the loop is 10 cycles of the engine's own pipeline, 3 of the
-snoop filter, the host's reply of H cycles and 3 of the read guard, so
-CT_DEPTH 32 keeps the full rate while 16 + H <= 32. The engine's part is
-counted in cycles, but a host replies in a fixed time, so the same host
-spans 25% more cycles of the loop at 1 GHz than at 800 MHz. The testbench
-keeps its host at 12 cycles in both grades.
+The expected rate under traffic, with the guard at its three cycles, is::
+
+    rate = min(1, CT_DEPTH / (11 + S + H))
+
+and without requests in flight the loop is three cycles shorter. CT_DEPTH 32
+keeps the full rate while 14 + H <= 32 at S = 3, that is for a host that
+answers within 18 cycles. The testbench measures the rate over 1,024 cycles.
+The entries free in bursts, so a window that holds no whole number of loops
+can count up to (loop - CT_DEPTH) * CT_DEPTH / loop BISnp fewer than the
+formula (two for a loop of 34), and guards shorter than three cycles give
+more. A measured rate is therefore a fault only when it is more than 0.01
+below the formula.
+
+The engine's part is counted in cycles, but a host replies in a fixed time T,
+which takes H = ceil(T / period) cycles, so the same host spans 25% more
+cycles of the loop at 1 GHz than at 800 MHz. The testbench keeps its host at
+12 cycles in the workload of both grades, and test=full adds hosts of a
+fixed 16 ns and 20 ns.
 
 .. list-table::
    :header-rows: 1
@@ -661,23 +676,25 @@ keeps its host at 12 cycles in both grades.
    * - grade
      - host reply at full rate
      - testbench host (12 cycles)
-     - host of 15 ns
+     - host of 16 ns
+     - host of 20 ns
    * - 800 MHz
-     - up to 16 cycles, 20 ns
-     - 15 ns, loop 28
-     - 12 cycles, loop 28
+     - up to 18 cycles, 22.5 ns
+     - 15 ns, loop 26
+     - 13 cycles, loop 27, rate 1
+     - 16 cycles, loop 30, rate 1
    * - 1 GHz
-     - up to 16 cycles, 16 ns
-     - 12 ns, loop 28
-     - 15 cycles, loop 31
+     - up to 18 cycles, 18 ns
+     - 12 ns, loop 26
+     - 16 cycles, loop 30, rate 1
+     - 20 cycles, loop 34, rate 0.941
 
-A 15 ns host therefore keeps one BISnp per cycle at 1 GHz, with one entry to
-spare under traffic instead of four. A host slower than 16 ns lowers the
-1 GHz rate to 32 / (16 + H). The workload run at 1 GHz measures the rate with
-a 12 ns host, so it does not exercise that margin. The snoop filter's answer
-is a fixed time as well, and if its 3.75 ns take 4 cycles at 1 GHz, the
-reply covered there drops to 15 cycles (15 ns), which a 15 ns host just
-meets with no entry to spare.
+A 16 ns host therefore keeps one BISnp per cycle at 1 GHz with two entries to
+spare under traffic, and a 20 ns host lowers the 1 GHz rate to 32/34. In
+test=full at seeds 1 to 20 the 1 GHz bench measures 1.000 and 0.942 to 0.943
+for these hosts, and the 800 MHz bench 1.000 for both. The snoop filter's
+answer is a fixed time as well, and if its 3.75 ns take 4 cycles at 1 GHz,
+the reply covered there drops to 17 cycles (17 ns).
 
 Size
 ~~~~
@@ -1206,7 +1223,17 @@ each run adds to that.
        fills the log with the drain stopped. At most two RwD may be taken
        beyond 256 logged lines, and STATUS must show LOG_FULL. The log then
        wraps twice under further writebacks, and each drained line is checked.
-     - R1, R7
+       Last, two epochs of 1,300 lines with one owner each, under requests to
+       lines outside the region in half of the cycles, measure the BISnp
+       rate with hosts that answer in a fixed 16 ns and 20 ns, converted to
+       cycles at the run's clk_core period, over 1,024 cycles from 128
+       cycles after the first BISnp. Each rate must reach the formula of
+       "Conflict-table depth" less 0.01. The run prints
+       ``FIGURE host16ns_bisnp_per_cycle`` and
+       ``FIGURE host20ns_bisnp_per_cycle`` beside the formula's value
+       (``host16ns_bisnp_formula``) and the host's cycles
+       (``host16ns_reply_cycles``).
+     - R1, R7, R13
    * - test=release
      - Eight epochs of 48 lines with a request in each cycle, a quarter of
        them to the line the walker read last, and the rest split between the
