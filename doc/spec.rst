@@ -691,7 +691,7 @@ fixed 16 ns and 20 ns.
 
 A 16 ns host therefore keeps one BISnp per cycle at 1 GHz with two entries to
 spare under traffic, and a 20 ns host lowers the 1 GHz rate to 32/34. In
-test=full at seeds 1 to 20 the 1 GHz bench measures 1.000 and 0.942 to 0.943
+test=full at seeds 1 to 20 the 1 GHz bench measures 1.000 and 0.941 to 0.943
 for these hosts, and the 800 MHz bench 1.000 for both. The snoop filter's
 answer is a fixed time as well, and if its 3.75 ns take 4 cycles at 1 GHz,
 the reply covered there drops to 17 cycles (17 ns).
@@ -1276,7 +1276,8 @@ each run adds to that.
        clear the drain output stage, and each logged line must drain once and
        in order, with the core state unchanged. The first line after each
        of the twelve resets must be timed, and the resets must repeat some
-       reads (38 to 44 over seeds 1 to 20, four after most resets).
+       reads (38 to 46 over seeds 1 to 20 at both grades, in both
+       simulators, four after most resets).
      - R11, case 3, case 5
    * - test=ecc
      - ECC_INJECT is tried first. SINGLE and DOUBLE on random data and on
