@@ -214,7 +214,14 @@ Rules:
 - **Release against a new request.** A new request to a line whose held
   requests are still being released hits the entry and is held behind them.
 - **Full hold queue.** With 32 requests held, m2s_req_ready stays low until
-  one is released. BIConflict, BIRsp and RwD are not affected.
+  one is released. BIConflict, BIRsp and RwD are not affected. Ready falls
+  early enough that a request which hits always finds room, so it can be
+  low with up to two entries free (a request in its match cycle counts as
+  held). While the queue has room and ha_req_ready is high, m2s_req_ready
+  is never low in two cycles running.
+- **Held before the read.** The walker can enter a line up to a whole table
+  ahead of its snoop-filter read while reads wait, so a request to a line
+  whose read has not been sent yet may be held.
 
 While ha_req_ready is low, forwarded requests wait in order in a short queue
 before the ha_req output register, and m2s_req_ready falls early enough that
@@ -552,6 +559,15 @@ its transfer on the drain port has happened. Each transfer is recorded in a
 clk_mem register that rst_mem_n does not clear, from which the core frees the
 line, so a drain reset neither loses nor repeats a line.
 
+The drain reads the log at most four lines ahead of the port, counting a
+line from its bank read until its transfer. A drain reset discards the lines
+read and not yet transferred, and the log reads them again after the reset,
+so each rst_mem_n repeats at most four log reads. When a reset ends with a
+line in the log banks, the first read comes in the first read slot after the
+end edge, drain_valid rises at the second drain_clk edge after the end edge,
+and the line can be transferred at the third (six clk_core cycles after the
+end edge).
+
 Logged write against a drain read: the log banks are single-port. Core
 cycles are paired into slots aligned to clk_mem. The first cycle of a slot
 can write one logged line; the second, which ends on a clk_mem edge, reads
@@ -620,7 +636,9 @@ Register map
      - ID
      - RO
      - 0x0B15_E001
-     - block identifier
+     - bits 31:4 block identifier (0x0B15_E00), which software matches
+       alone; bits 3:0 METAL_REV, 1 in the base layers and changed only by
+       a metal revision
    * - 0x04
      - CTRL
      - RW
@@ -732,3 +750,8 @@ every tracker entry is idle. STATUS.WALK_DONE rises when the walker writes
 the conflict-table entry of the region's last line, which can come up to
 CT_DEPTH lines ahead of that line's snoop-filter read. Held requests may still be draining when it
 closes. Logging of region writebacks stops when the epoch closes.
+
+Once every line has been read and answered by the snoop filter, the BIRspI
+that retires the last line closes the epoch two core cycles later. With that
+BIRspI transferred at edge n, a MemWr to the region transferred at edge n+1
+or n+2 is still logged, and one transferred at n+3 or later is not.
