@@ -2,38 +2,50 @@ name,figure,value
 bise,bench_bisnp_per_cycle,1
 bise,bench_cycles,3280
 bise,bench_drain_lines_per_mem_cycle,1
+bise,bench_host16ns_bisnp_formula,1
+bise,bench_host16ns_bisnp_per_cycle,1
+bise,bench_host16ns_reply_cycles,13
+bise,bench_host20ns_bisnp_formula,1
+bise,bench_host20ns_bisnp_per_cycle,1
+bise,bench_host20ns_reply_cycles,16
 bise,bench_host_reply_cycles,12
 bise,bench_snoop_filter_cycles,3
 bise,bench_writebacks_per_cycle,0.5
-bise,cell_area_um2,9274.27
+bise,cell_area_um2,9471.53
 bise,core_area_um2,32214.4
 bise,die_area_um2,32995.3
 bise,excepted_endpoints,16
 bise,exceptions,10
-bise,hold_slack_ns,0.007939
+bise,hold_slack_ns,0.007191
 bise,max_delays_ns,11.25
 bise,period_ns,1.25
-bise,power_mw,68.6979
-bise,setup_slack_ns,0.164157
-bise,synth_cells,44180
-bise,timed_endpoints,55461
-bise,wire_length_um,705748
+bise,power_mw,68.9582
+bise,setup_slack_ns,0.202242
+bise,synth_cells,44163
+bise,timed_endpoints,55674
+bise,wire_length_um,691931
 bise_1ghz,bench_bisnp_per_cycle,1
 bise_1ghz,bench_cycles,3280
 bise_1ghz,bench_drain_lines_per_mem_cycle,1
+bise_1ghz,bench_host16ns_bisnp_formula,1
+bise_1ghz,bench_host16ns_bisnp_per_cycle,1
+bise_1ghz,bench_host16ns_reply_cycles,16
+bise_1ghz,bench_host20ns_bisnp_formula,0.941
+bise_1ghz,bench_host20ns_bisnp_per_cycle,0.942
+bise_1ghz,bench_host20ns_reply_cycles,20
 bise_1ghz,bench_host_reply_cycles,12
 bise_1ghz,bench_snoop_filter_cycles,3
 bise_1ghz,bench_writebacks_per_cycle,0.5
-bise_1ghz,cell_area_um2,9274.27
+bise_1ghz,cell_area_um2,9471.53
 bise_1ghz,core_area_um2,32214.4
 bise_1ghz,die_area_um2,32995.3
 bise_1ghz,excepted_endpoints,16
 bise_1ghz,exceptions,10
-bise_1ghz,hold_slack_ns,0.007939
+bise_1ghz,hold_slack_ns,0.007191
 bise_1ghz,max_delays_ns,11
 bise_1ghz,period_ns,1
-bise_1ghz,power_mw,85.5746
-bise_1ghz,setup_slack_ns,0.034156
-bise_1ghz,synth_cells,44180
-bise_1ghz,timed_endpoints,55461
-bise_1ghz,wire_length_um,705748
+bise_1ghz,power_mw,85.9002
+bise_1ghz,setup_slack_ns,0.072242
+bise_1ghz,synth_cells,44163
+bise_1ghz,timed_endpoints,55674
+bise_1ghz,wire_length_um,691931
