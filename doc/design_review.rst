@@ -443,3 +443,85 @@ covers it. Neither the RTL nor the outline, pins or margins changed.
        cells fall from 5,247 to 433.
      - scan shift check through every chain, hold at FF in the shift mode
        and hold cell count by class, signoff_07
+
+Spare cells and base-layer review
+---------------------------------
+
+Release 2.2 is the base-layer release: spare groups and a metal revision
+field go into the layout of both grades, and the last four bench items are
+closed first. The plan was checked before the first run for faults in normal
+operation, at resets and mode changes and against the budgets. Its budget
+held: about 18,800 um2 of rows at a 20 um reach need at least 47 groups of
+2 to 3 um2, 1.0 to 1.6 % of cell area, and about 94 spare flops add under
+1 % of the clock sinks and 60 to 100 hold cells. The rows below give each
+finding, what the layout and the bench do about it, and the run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * -
+     - finding
+     - outcome
+     - covered by
+   * - E1
+     - A metal fix in drain control that uses a clk_mem spare as a state bit
+       must clear on rst_core_n. The divider gates stay closed during reset,
+       so a clear built from spare gates never acts, and a spare flop
+       without a reset pin could hold a bit such as drain_valid high through
+       the reset.
+     - Every group also carries the design's flop with an asynchronous reset
+       and set (DFFASRHQNx1) with the scan mux that scan insertion builds
+       for it, its reset and set tied high. A metal fix moves its RESETN to
+       the domain's reset net.
+     - structure and equiv on the routed layout, scan shift through the 16
+       chains that hold the spare flops, signoff_08
+   * - E2
+     - A spare flop hung on its nearest leaf can sit behind a functional
+       clock gate (the register groups on the east edge are gated), so it
+       would clock only while that enable is high, and shift would still
+       pass because scan_en opens every gate.
+     - Spare clock pins are joined to the ungated net of their domain (the
+       root mux output, or the output of the clk_mem or clk_reg divider
+       gate) before the tree is built, so the tree builder balances them.
+       The spare map lists each spare flop's tree cells and is not written
+       if one passes a clock gate other than its divider.
+     - clock reports at SS and FF with the spare flops counted, spare map
+       (views/bise_spares.csv), signoff_08
+   * - E3
+     - The rate item had no pass criterion. Calling any rate under one a
+       fault would force CT_DEPTH 33 or more, a new outline and a thirteenth
+       bench run; measuring it in the workload run would overwrite the
+       figure that the rate goal reads.
+     - The specification states the rate as min(1, CT_DEPTH / (11 + S + H))
+       with S and H the snoop filter's and the host's cycles, and a
+       tolerance of 0.01; only a rate further below is a fault. test=full
+       measures hosts of a fixed 16 ns and 20 ns at the run's own period
+       under figure names of its own. The loop was counted again from the
+       RTL: it is 14 + H at the bench's snoop filter, not 16 + H, so a 16 ns
+       host keeps the full rate at 1 GHz, and a 20 ns host gives 0.942
+       against 0.941.
+     - test=full at both grades, bench_2_2, signoff_08
+   * - E4
+     - The group named a 2:1 mux, which the kit lacks, and its xp sizes are
+       under the layout's don't-use, so their pin access was never shown.
+     - x1 sizes only, the cells that the flow already places and routes; a
+       mux is an AO22 with one of the inverters, and each group has two.
+     - spare insertion at placement (spares_01), router markers only at the
+       notch, signoff_08
+   * - E5
+     - A group among the drain's south-edge port buffers takes clk_mem from
+       the logic around it but lies about 115 um from the divider gates, so
+       the floorplan check's divided-clock reach of 110 um would fail.
+     - A group carries clk_mem or clk_reg flops only within 100 um of that
+       divider gate and where that clock has at least a quarter of the
+       registers within its reach; every other group carries clk_core flops.
+       The specification's group map shows the split.
+     - floorplan check in CI and on the routed layout (divided-clock reach)
+   * - E6
+     - After a first metal revision the ID register reads 0x0B15_E002, and
+       software that matches the whole word would reject the part.
+     - The interface describes bits 31:4 as the block identifier, which
+       software matches, and bits 3:0 as METAL_REV, 1 in the base layers.
+     - test=registers reads and checks both fields

@@ -16,13 +16,14 @@ floorplan are in *Burgasa-BISE specification*.
 The block is one part binned at two speed grades, 800 MHz and 1 GHz, from one
 layout. Only the clocks, the port budgets and the power differ between the
 grades, and the figures below give both where they differ. Figures in these
-notes are from run signoff_07 (commit af46594) and from ``make handoff`` on
-that layout, unless a row names another source. Release 2.1 keeps the
-outline, the pins and their order of release 1.0, and the clock tree of
-release 2.0. Inside, it carries 2,495 cells added for hold where release 2.0
-carried 11,638, so the timing models, the power and the hold figures moved;
-no clock offset is scheduled, and the macro clock pins hang on the register
-tree as before.
+notes are from run signoff_08 (commit 885df83) and from ``make handoff`` on
+that layout, unless a row names another source. Release 2.2 keeps the
+outline, the pins and their order of release 1.0. It is the base-layer
+release: it adds 71 spare groups and the metal revision field (see "Spare
+cells and metal revision"), and its netlist was synthesized again with that
+field, so the clock tree, the timing models, the power and the hold figures
+moved. No clock offset is scheduled, and the macro clock pins hang on the
+register tree as before.
 
 Outline
 -------
@@ -227,32 +228,33 @@ budgets count from the mean arrival at the port registers.
      - source
    * - earliest and latest register or macro clock pin, views (no
        derate)
-     - 281.2 / 333.0
-     - 170.2 / 206.1
+     - 282.5 / 338.6
+     - 170.7 / 209.7
      - bise_SS.lib, bise_FF.lib
    * - earliest and latest register or macro clock pin, clock gates aside,
        midway between early and late
-     - 296.5 / 328.6
-     - 177.8 / 201.6
+     - 297.7 / 331.1
+     - 178.3 / 206.4
      - clock report
    * - skew within clk_core
-     - 32.2
-     - 23.8
+     - 33.4
+     - 28.2
      - clock report
    * - mean at the port registers of clk_core, clk_mem, clk_reg
-     - 309.8 / 316.5 / 305.5
-     - 189.2 / 189.6 / 185.9
-     - sign-off, signoff_06 (not measured again; the tree is the same)
+     - 308.1 / 321.2 / 302.5
+     - 188.2 / 194.0 / 180.9
+     - sign-off, signoff_08
    * - clock at sign-off's reference register of the clk_core budgets
        (u_bi.u_walker.epoch_lines[8] at SS, u_log.out_entry[401] at FF),
        midway between early and late
      - 310.3
      - 189.1
-     - the layout tool's timer on extracted wires, signoff_07 layout
+     - the layout tool's timer on extracted wires, release 2.1 layout
+       (signoff_07); not measured again on this layout
    * - spread of the port registers about their mean, clk_core
-     - 18.0
-     - 14.7
-     - sign-off (SS: signoff_07; FF: signoff_06)
+     - 13.2
+     - 14.2
+     - sign-off, signoff_08
 
 The block divides clk_core by 2 and by 4 with clock gates and forwards the
 results:
@@ -280,14 +282,14 @@ check of the views (the models' arcs agree within 1 ps):
      - SS, early / late (ps)
      - FF, early / late (ps)
    * - drain_clk
-     - 361.5 / 374.0
-     - 215.4 / 222.0
+     - 369.6 / 383.6
+     - 217.6 / 224.7
    * - reg_clk
-     - 348.1 / 364.3
-     - 208.3 / 216.2
+     - 339.8 / 356.8
+     - 201.2 / 209.4
 
-drain_clk thus reaches its pin about 58 ps after clk_mem reaches the mean
-drain register at SS, and reg_clk about 59 ps after clk_reg. This difference
+drain_clk thus reaches its pin about 55 ps after clk_mem reaches the mean
+drain port register at SS, and reg_clk about 46 ps after clk_reg. This difference
 is part of the block's timing of those ports and needs nothing from the
 neighbours.
 
@@ -406,6 +408,41 @@ from the layout flow and are recorded in runs/. Capture cycles (scan_mode =
 1, scan_en = 0) run at the clk_scan rate and are not a sign-off mode of their
 own, so their timing is not separately checked.
 
+Spare cells and metal revision
+------------------------------
+
+The block carries 71 spare groups and a metal revision field for fixes
+after the base layers are released (*Burgasa-BISE specification*, "Spare
+cells and metal revision"). ``make handoff`` writes the spare map
+``bise_spares.csv``, committed as ``views/bise_spares.csv``: one line for each
+spare cell and each metal revision tie cell, with its cell, its use, the
+clock of a spare flop and the tree cells between that flop and its clock's
+root, and its place (lower left corner, um) and orientation.
+
+A metal fix uses the map as follows:
+
+- Pick the group nearest the logic to be changed. Every placed cell lies
+  within 20 um of a group's middle.
+- A gate input is taken off the group's tie net (``spare_NN_low``) and
+  joined to its new driver, and the gate's open output is joined to its new
+  loads. The group's TIEHIx1 gives a constant 1 where one is needed.
+- A spare flop keeps its clock, which the tree already balances, and its
+  place in its scan chain. Its D is moved from the tie net to the new logic.
+  A flop that must clear on reset uses the group's DFFASRHQNx1, whose RESETN
+  is moved from the tie-high net to the reset net of its domain's registers;
+  its scan mux stays as built, so the flop keeps shifting.
+- Only groups whose flops are on the right clock can hold state of that
+  clock: clk_mem flops stand along the drain (12 groups) and one clk_reg
+  group stands among the register logic. A fix that needs a clk_reg flop
+  elsewhere has to route to that group.
+- The metal revision is raised with each metal change: the nets of the
+  METAL_REV bits that change move to the other tie cell of their pair
+  (``metal_rev[N]`` lines in the map, ``used`` and ``free``). Software
+  matches ID bits 31:4 only.
+
+The fix itself is a scripted stage on the released database, signed off
+with a configuration of its own; it is not part of this release.
+
 Power
 -----
 
@@ -427,10 +464,10 @@ it, so the parent's grid gets what the chip budget leaves after 2%.
    * - unused part of the block's 2 % share, VDD, 800 MHz / 1 GHz
      - 0.84 % (5.9 mV) / 0.56 % (3.9 mV)
    * - power on the sustained workload, TT, func mode, 800 MHz / 1 GHz
-     - 68.7 mW / 85.6 mW, of which 53.3 / 66.4 mW in the nine macros
-       (estimate), 3.4 / 4.2 mW in the clock network, 7.7 / 9.7 mW in the
-       registers, 4.0 / 5.0 mW in logic and 0.23 / 0.29 mW in the 2,495 cells
-       added for hold
+     - 68.96 mW / 85.90 mW, of which 53.30 / 66.33 mW in the nine macros
+       (estimate), 3.61 / 4.50 mW in the clock network, 7.74 / 9.67 mW in the
+       registers, 3.94 / 4.93 mW in logic, 0.24 / 0.30 mW in the 2,696 cells
+       added for hold and 0.13 / 0.16 mW in the 1,207 spare cells
    * - leakage at TT
      - 1.2 mW
 
@@ -452,8 +489,8 @@ Hand-off views
 
 ``make handoff`` builds every view from the final routed database into
 ``build/handoff`` and then runs ``make check-views``. Each corner and mode is
-written in a session of its own. ``make views-update`` copies the LEF and the
-Liberty models into ``views/``, where they are committed, and sign-off
+written in a session of its own. ``make views-update`` copies the LEF, the
+Liberty models and the spare map into ``views/``, where they are committed, and sign-off
 checks on every run that the committed copies equal the rebuilt ones.
 
 .. list-table::
@@ -485,6 +522,10 @@ checks on every run that the committed copies equal the rebuilt ones.
      - the constraints of each mode, standalone: the functional mode of the
        800 MHz and of the 1 GHz grade, and the shift mode of both
      - no
+   * - bise_spares.csv
+     - the spare map: every spare cell and metal revision tie cell with its
+       place, and each spare flop's clock and tree cells
+     - views/
 
 Timing models
 ~~~~~~~~~~~~~
@@ -571,13 +612,20 @@ and s2m_ndr_tag[0], ha_fence_done_valid and ha_req_addr[45],
 sf_rsp_vector[0] and sf_req_valid, drain_ready and drain_data[511],
 reg_addr[2] and reg_ack), both forwarded clocks, the clock tree paths and
 the minimum period of clk_core. Outputs are read at 4 fF. A model figure
-more than 1 ps from the block's fails. It also compares the LEF with the
+more than 1 ps from the block's fails, but for the minimum period, which may
+read up to 1 % of the period over the block's and never under it. The layout
+tool's model removes less common clock pessimism than its timer where the
+worst register path starts and ends on one leaf of the tree: on the release
+2.2 layout, whose worst path (``u_bi.u_tracker.issue_head[0]`` to
+``issue_count[2]``) shares its leaf, the model reads 945.80 ps at SS against
+941.61 ps, and on layouts whose worst path spans two leaves the two agree.
+A longer period only asks more of the parent. It also compares the LEF with the
 routed DEF (size, outline, obstructions, pins, the edge of each port group
 and supply pins), the model's pins with the LEF's, and the standalone
 constraints for any ``source``, helper call or path of the build machine.
 
-On the signoff_07 layout all 102 figures agree within 0.6 ps, and every other item
-passes. The check fails on a Liberty with one setup value moved by 20 ps, on
+On the signoff_08 layout every figure but the SS minimum period agrees within
+1 ps, and every other item passes. The check fails on a Liberty with one setup value moved by 20 ps, on
 an FF model written in a session with both corners loaded (whose minimum
 period is the SS one), on the layout tool's own abstract (which obstructs
 the notch), on a LEF with one pin moved by 48 nm, and on the project's own

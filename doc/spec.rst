@@ -62,6 +62,10 @@ the period or scale with it. Every other target holds at both grades.
    * - static IR drop
      - at most 2% per rail, with the macro power of each grade given under
        "IR drop"
+   * - spare cells
+     - every placed register and logic cell within 20 um (Manhattan) of a
+       spare group, about 1 to 2% of cell area (see "Spare cells and metal
+       revision")
 
 The port budgets are in the section on sizes and margins below.
 
@@ -937,10 +941,14 @@ and the drain registers that capture their read data sit on clk_mem, so
 these pairs are the ones most at risk. We aim the tree at equal arrival and
 treat 80 ps as the limit. Our own report gives the clock arrival at every
 crossing register pair at SS, and its figures are recorded in runs/. On the
-release 2.1 layout (run signoff_07) clk_core insertion is 328.6 ps at SS and
-201.6 ps at FF, skew within clk_core 32.2 ps at SS, and the worst of the
-1,343 crossing pairs 21.0 ps at SS and 15.9 ps at FF, both from data bank 1's
-clock pin to a drain register. No clock offset is scheduled (see "Hold").
+release 2.2 layout (run signoff_08), with the spare flops counted, clk_core
+insertion is 331.1 ps at SS and 206.4 ps at FF, skew within clk_core 33.4 ps
+at SS, and the worst of the 1,342 crossing pairs 29.2 ps at SS and 19.7 ps at
+FF, both from data bank 0's clock pin to a drain register. No clock offset is
+scheduled (see "Hold"). Each macro hangs two buffers below a feed net of the
+register tree, and of the leaves within 20 um of its nearest one it takes the
+one whose feed arrives first, since a macro on a late feed became the latest
+sink of clk_core (runs/spares_01.rst).
 
 Hold
 ~~~~
@@ -981,11 +989,109 @@ cost in skew at SS, against the 80 ps limits within clk_core and across the
 bank-to-drain crossing pairs, which leave about 32 to 36 ps at FF before any
 reserve, and the delay cells already meet the hold-cell goal without it.
 
-The layout of release 2.1 (run signoff_07) carries 2,495 cells for hold
-against 11,638 in release 2.0: 818 at SRAM inputs, 433 on scan hops, 937
-behind input ports (47 of them in the shift mode's register-port inputs),
-292 between registers and 15 others. The hold figures of each run are in
-runs/, and the breakdown of a layout is written by ``make hold-report``.
+The layout of release 2.1 (run signoff_07) carried 2,495 cells for hold
+against 11,638 in release 2.0. The layout of release 2.2 (run signoff_08)
+carries 2,696: 929 at SRAM inputs, 471 on scan hops (the spare flops' hops
+among them), 862 behind input ports (48 of them in the shift mode's
+register-port inputs), 419 between registers and 15 others. Its netlist,
+synthesized again with the metal revision field, needs more between
+registers at every tree tried (runs/spares_01.rst). The hold figures of each
+run are in runs/, and the breakdown of a layout is written by ``make
+hold-report``.
+
+Spare cells and metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 is the base-layer release, so a fault found later can be mended
+in metal alone. Spare groups stand over the rows, and the ID register carries
+a metal revision field whose value is set by metal.
+
+A group is 17 cells in the x1 sizes that the flow already places and routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - use
+   * - 2 INVx1, 2 NAND2x1, 2 NOR2x1, AOI22x1, OAI22x1, XOR2x1
+     - logic
+   * - 2 AO22x1
+     - a 2:1 mux each, with one of the inverters, since the kit has no mux
+   * - BUFx2
+     - the drive that the layout's repairs use
+   * - SDFHx1 (LVT)
+     - the chains' scan flop, without reset
+   * - DFFASRHQNx1 with an AO22x1 scan mux
+     - the design's flop with asynchronous reset and set, as scan insertion
+       builds it, RESETN and SETN tied high
+   * - TIELOx1, TIEHIx1
+     - the group's own ties; every logic input and both flops' D are low
+
+A group covers 2.20 um2 in three rows of about 3.2 um. Its outputs are
+open. The gates and ties are locked, dont_touch and out of every repair. The
+flops are locked but free of dont_touch, since the tree builder must reach
+them, and keep their names.
+
+Every placed register and logic cell lies within 20 um (Manhattan) of a
+group's middle, so that a metal fix finds its gates near the logic it
+mends. The groups stand on a checkerboard lattice of 17 um steps starting at
+the core's corner (every other point of a 17 um grid), which leaves no point
+of the rows further than 17 um from a lattice point. A lattice point in a
+macro moves to the nearest row within half a step or is dropped. A finer
+lattice of 10 um steps adds a group where no group is within 10 um in the
+rows of a 12 um strip beside each macro's pin edge and over the middle 90 %
+of the drain and register logic, where fixes are most likely. Any row point
+still further than 18.5 um from a group then gets a group of its own. The
+1.5 um kept back covers the group's own legalization and the spacing of the
+points the cover is judged on. The layout checks the reach on every row
+every 0.5 um once the groups are legal, and ``make spare-reach`` measures it
+from the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - groups
+   * - rows outside the dense regions (17 um lattice)
+     - 51
+   * - strips beside the macro pin edges (10 um lattice)
+     - 11
+   * - register logic (10 um lattice)
+     - 5
+   * - drain logic (10 um lattice)
+     - 3
+   * - gaps at the notch and the macros
+     - 1
+   * - all
+     - 71 groups, 1,207 cells, 156.3 um2, 1.7 % of the other cells' area
+
+A group's flops take clk_mem or clk_reg only where that clock's registers
+are at least a quarter of those within 20 um of the group and its divider
+gate lies within 100 um, so that the divided trees keep their reach of
+110 um from the gates (see "Floorplan"). Every other group takes clk_core.
+This gives 58 clk_core groups, 12 clk_mem groups along the drain and one
+clk_reg group among the register logic. The spare flops' clock pins join the
+ungated net of their clock (the root mux output or the divider gate's
+output) before the tree is built, never a net behind a functional clock
+gate, so the tree balances them with the registers and they count in every
+clock figure. They are stitched into the chains of their clock, so each is
+shifted in every scan test from the first silicon on.
+
+.. image:: images/bise_spares.svg
+   :width: 600
+   :alt: spare groups over the outline of bise
+
+The picture is the group map of the release 2.2 layout, drawn by ``make
+spare-picture`` from the spare map that ``make handoff`` writes: each square
+is a group in its clock's colour with its 20 um reach drawn around it, and
+the dots are the metal revision's tie pairs.
+
+The ID register's bits 3:0 are METAL_REV (see *Burgasa-BISE interface*,
+"Register map"). Each bit comes from its own pair of tie cells, TIEHIx1 and
+TIELOx1, kept through synthesis and every repair and placed side by side in
+the register logic, and the bit's net reaches one cell of its pair. The base
+layers read 1. A metal revision moves the nets of the bits that change to the
+other cell of their pair, in metal and vias only.
 
 IR drop
 ~~~~~~~

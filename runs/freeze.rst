@@ -76,6 +76,13 @@ Changes after the freeze
      - a tracker entry is freed no later than its conflict-table line and
        the lowest idle entry is allocated, so entries 32 to 63 were never
        used; the mutants that survived there showed it
+   * - a5ed48c
+     - the ID register's bits 3:0 become METAL_REV, each bit from a pair of
+       tie cells (TIEHIx1, TIELOx1) behind the wrapper bise_metal_rev, read
+       as 1, so the ID still reads 0x0B15_E001
+     - the base-layer release (release 2.2) needs a field that software
+       can read to tell metal revisions apart, set by metal alone; planned
+       in the architecture's section on spare cells and metal revision
 
 Synthesis at CT_DEPTH 32, before and after the tracker change:
 
@@ -100,3 +107,12 @@ synthesized netlist is equivalent to the RTL, coverage is 100 % of lines and
 99.4 % of branches, and mutants are caught at 28 of 30 (all) and 20 of 20
 (control), from sign-off runs with --only design, bench, coverage and
 mutants on commit 8852f10.
+
+The metal revision field left the bench's twelve runs passing at both grades
+(the ID reads as before), coverage at 100 % of lines and 99.4 % of branches
+and mutants at 30 of 30 and 20 of 20 (bench_2_2). Synthesis keeps the eight
+tie cells as written. The netlist changed beyond the read multiplexer:
+44,172 cells against 44,180, and 1,665 SLVT cells against 744 (3.8 % against
+1.7 %), with the estimate's latest path moved from the counters to the
+tracker's issue loop; the cell and macro area is 14,448.5 um2 against
+14,443.4 um2, so the stated outline stays.

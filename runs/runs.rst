@@ -326,3 +326,30 @@ bounding box.
      - 0
      - 1,734 (notch only)
      - 16,735 / 52.4 %
+   * - bench_2_2
+     - 11d45c6 to d5171b1 (merged in 69e09b1)
+     - testbench only: the last four bench items and the ID fields in the twelve runs, both grades, four-state at seeds 1 to 20, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - spares_01
+     - 8caf89d to 8095e0f
+     - spare groups settled at placement, then ten trials to the ECO on the clock of the macros and the hold cells (nearest feed, no spares, tree options, feed rules)
+     - +66.4 (taken, flow, 1 GHz)
+     - 0
+     - +10.1 (taken, flow, FF)
+     - 0
+     - 1,734 (notch only, each routed trial)
+     - 16,932 / 53.0 % (taken)
+   * - signoff_08
+     - 885df83
+     - whole sign-off of both grades on the base-layer layout, SIGNOFF PASS for bise and bise_1ghz, own checks pass
+     - +72.2 (1 GHz), +202.2 (800 MHz)
+     - 0
+     - +7.2 (FF, func)
+     - 0
+     - 1,734 (notch only)
+     - 16,932 / 53.0 %
