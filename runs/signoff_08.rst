@@ -147,7 +147,8 @@ What moved and why:
 
 - The spares add 1,207 cells and 156.3 um2, 1.7 % of the cell area, and
   0.13 and 0.16 mW, almost all in the 142 spare flops' clock pins; the
-  clock network draws 0.22 and 0.26 mW more for the 142 more sinks.
+  clock network, with 142 more sinks, draws 0.22 and 0.26 mW more (the
+  spares' share of that and the new tree's were not separated).
 - Hold cells rose by 201 and other cells by 98; with them the placed cells
   rose by 1,506 and the cell area by 197.2 um2. The netlist that synthesis
   made with the metal revision field needs more hold cells at every tree
