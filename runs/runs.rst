@@ -353,3 +353,12 @@ bounding box.
      - 0
      - 1,734 (notch only)
      - 16,932 / 53.0 %
+   * - release_2_2
+     - 22e1537
+     - release run from a clean checkout, SIGNOFF PASS with the release bars for bise and bise_1ghz, own checks of both grades and views pass
+     - +72.2 (1 GHz), +202.2 (800 MHz)
+     - 0
+     - +7.2 (FF, func)
+     - 0
+     - 1,734 (notch only)
+     - 16,932 / 53.0 %
