@@ -535,7 +535,8 @@ On clk_mem, timed against drain_clk, south edge, western half.
    * - drain_poison
      - out
      - 1
-     - poison as received
+     - poison as received (revision 1); the line can't be trusted
+       (revision 2, see "Metal revisions")
    * - drain_data
      - out
      - 512
@@ -635,7 +636,7 @@ Register map
    * - 0x00
      - ID
      - RO
-     - 0x0B15_E001
+     - 0x0B15_E001 (revision 1), 0x0B15_E002 (revision 2)
      - bits 31:4 block identifier (0x0B15_E00), which software matches
        alone; bits 3:0 METAL_REV, 1 in the base layers and changed only by
        a metal revision
@@ -718,7 +719,8 @@ Register map
      - CNT_ECC
      - RO
      - 0
-     - bits 15:0 corrected lines, bits 31:16 uncorrectable lines
+     - bits 15:0 corrected lines, bits 31:16 uncorrectable lines; each
+       count wraps (revision 1) or stops at 0xFFFF (revision 2)
 
 Bits 0 to 3 of STATUS are live, so STATUS reads 0x0000_0004 (LOG_EMPTY)
 after reset. LOG_EMPTY and LOG_FULL count the lines written to the log banks.
@@ -727,8 +729,10 @@ has room it counts from at most 8 core cycles after its transfer (up to
 three RwD ahead of it at one write slot of two cycles, and the alignment of
 the slot). Bits that the table does not name read 0 and ignore writes.
 
-Counters are 32 bits, wrap, and are cleared only by rst_core_n. A write to a
-read-only register is acknowledged and ignored.
+The seven event counters are 32 bits and wrap. CNT_ECC holds two 16-bit
+counts (see "Metal revisions" for their end value). Every counter is cleared
+only by rst_core_n. A write to a read-only register is acknowledged and
+ignored.
 
 Epoch start against a register access:
 
@@ -755,3 +759,61 @@ Once every line has been read and answered by the snoop filter, the BIRspI
 that retires the last line closes the epoch two core cycles later. With that
 BIRspI transferred at edge n, a MemWr to the region transferred at edge n+1
 or n+2 is still logged, and one transferred at n+3 or later is not.
+
+Metal revisions
+---------------
+
+The engine is built in metal revisions of one base-layer design. Software
+tells them apart by ID bits 3:0 (METAL_REV). Everything not named here is
+the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - revision 1
+     - revision 2
+   * - ID
+     - 0x0B15_E001
+     - 0x0B15_E002
+   * - CNT_ECC bits 15:0 (corrected lines)
+     - counts every drained line with a corrected error and wraps from
+       0xFFFF to 0
+     - counts every such line up to 0xFFFF and then stays at 0xFFFF until
+       rst_core_n
+   * - CNT_ECC bits 31:16 (uncorrectable lines)
+     - counts every drained line with an uncorrectable error and wraps
+     - counts up to 0xFFFF and stays there until rst_core_n
+   * - drain_poison
+     - the poison bit as it was logged with the line
+     - the logged poison bit OR drain_ecc_uncorrectable OR drain_meta_error
+       of the same line
+   * - drain_ecc_corrected, drain_ecc_uncorrectable, drain_meta_error
+     - as in the drain port table
+     - unchanged
+   * - the seven 32-bit event counters
+     - wrap
+     - unchanged, they still wrap
+
+In revision 2 the two ECC counts are independent. One count at 0xFFFF
+neither stops nor changes the other, and the event counters (CNT_DRAINED
+among them) go on counting every line. A count at 0xFFFF means 65,535 or
+more lines, so software reads it as a lower bound.
+
+In revision 2 a line is drained with drain_poison set whenever its data or
+its stored metadata can't be trusted:
+
+- a line that was logged poisoned (the MemWr carried poison);
+- a line with a double-bit error in any 64-bit word
+  (drain_ecc_uncorrectable = 1, data as read);
+- a line whose stored address, host, epoch and poison fail their parity
+  (drain_meta_error = 1). The stored poison bit is covered by this parity,
+  so a poisoned line whose poison bit flips in the log still leaves
+  poisoned.
+
+A line with only single-bit errors, all corrected, leaves with its logged
+poison (drain_ecc_corrected = 1, drain_poison as logged). The flags are
+computed on the decoded line before the output registers, so drain_poison
+changes in the same cycle as the other flags and follows the same
+drain_valid / drain_ready rules.
+

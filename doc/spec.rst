@@ -1093,6 +1093,90 @@ the register logic, and the bit's net reaches one cell of its pair. The base
 layers read 1. A metal revision moves the nets of the bits that change to the
 other cell of their pair, in metal and vias only.
 
+Metal revision 2
+~~~~~~~~~~~~~~~~
+
+Metal revision 2 mends two faults of the ECC reporting of release 2.2 in
+metal alone. The base layers, the placement, the clock tree and every wire
+that the change does not touch stay as released. *Burgasa-BISE interface*,
+"Metal revisions", gives both revisions field by field.
+
+- The ECC counts stop at 0xFFFF. A stuck bit in one log row corrects about
+  one drained line in 256, so at the full drain rate of 400 MHz the
+  corrected count would wrap about every 42 ms (65,536 x 256 / 400 MHz), and
+  a management poll every 100 ms could read any value, a small one
+  included. An error count must never read lower than the number of
+  errors. The seven event counters keep wrapping, since software takes
+  their differences modulo 2^32.
+- drain_poison is the logged poison OR the line's uncorrectable flag OR its
+  metadata parity error. A front end that stores drain_poison with the line,
+  as a CXL memory does, and takes the other flags as reports, would
+  otherwise store corrupt data as good. The stored poison bit is covered by
+  the metadata parity, so a flipped poison bit would leave a poisoned line
+  unpoisoned with only drain_meta_error set.
+- METAL_REV is 2 (ID 0x0B15_E002). Bits 0 and 1 move to the other cell of
+  their tie pairs.
+
+In the RTL each ECC count has its own clock gate whose enable is the event.
+Revision 2 gates that enable with "count not all ones". The poison bit of the
+decoded line, ahead of the holding entries, the bypass and the output
+register, becomes the OR of the three flags, so every path to drain_poison
+carries the new value. Both changes are a patch to the released RTL, kept in
+``eco/`` and applied by make to a copy, so the released sources still build
+the base database.
+
+Mapping onto spares
+^^^^^^^^^^^^^^^^^^^
+
+Each change is made of spare gates and nets that the netlist already has.
+A 16-input AND of x1 spares would span four to eight groups and come to
+about 0.95 ns at SS, so the detection uses the incrementer's own carry. The
+netlist holds the OR of the inverted outputs of count bits 14 to 0 (the
+carry into bit 15, inverted), so one NOR2 of that net and bit 15's inverted
+output gives "count is all ones". A second NOR2 of that and the event
+register's inverted output gives the new enable, which replaces the
+inverter that drove the clock gate. That is two NOR2 gates a count.
+
+For the poison, a NOR2 of the uncorrectable and parity nets and an AO22
+used as an AND2 (one pair of inputs tied low) with the inverted poison
+register output give the inverted new poison bit. It takes the loads of
+the inverted poison output that form the flag, and the inverter that drove
+the holding entries' poison bit now takes its input from the AO22, so the
+entries receive the new bit. The parity tree and the scan path keep the
+register's output. That is one NOR2 and one AO22.
+
+The mapping script takes the nearest free spare of each kind to the pins it
+joins and writes a table of instance, cell, function, pins and distance.
+The two tie pairs are rewired in the same stage. No cell is added, removed,
+moved or resized.
+
+Saturation budget
+^^^^^^^^^^^^^^^^^
+
+The new path runs from a count register behind its clock gate, through
+the incrementer's carry, into the enable of that same gate. On the release
+2.2 layout at SS in the 1 GHz grade, the carry net is at 996.2 ps and the
+gate's enable is required at 1,191.9 ps, so two NOR2x1 and their wires have
+195.6 ps. The nearest NOR2 spares lie 2.3 um from the carry's driver and
+5.5 um from the corrected count's clock gate. The event register's output
+already crosses the 25 um from the register logic to the gate, and takes
+the same route to the second NOR2. With about 40 ps a gate the path keeps
+some 100 ps, so the detection is not registered and no spare flop is used.
+The event spacing that a registered flag would rely on is then not needed.
+
+Routing and masks
+^^^^^^^^^^^^^^^^^
+
+An incremental route moves neighbouring wires and clock trunks whatever
+their wire type, so the changed nets are routed in a scratch session from
+the patched DEF in which every other net is held as special wiring. Only
+their wires are spliced into the patched DEF, so no other net's wires move.
+Routing stays on M2 and above, so M1 changes only at the enclosures of the
+V1 vias onto the cells' pins. The hand-off compares the GDS of both
+revisions layer by layer and lists the masks that changed. It fails where
+any layer below M1 differs, or where M1 differs away from an added or
+removed V1 via.
+
 IR drop
 ~~~~~~~
 
