@@ -20,6 +20,7 @@ all: synth
 include tools/tools.mk
 include $(wildcard flow/flow.mk)
 include $(wildcard flow/handoff.mk)
+include $(wildcard eco/metal_rev2.mk)
 
 synth: $(SYN_NETLIST)
 
