@@ -31,3 +31,82 @@ $(REV2_SRC)/files.f: $(REV2_SRC)/inputs.sha256
 metal-rev2-synth: $(REV2_SRC)/files.f
 	$(MAKE) --no-print-directory synth RTL_LIST=$(REV2_SRC)/files.f SYN_DIR=$(REV2_SYN_DIR) \
 	    RTL_SOURCES="$$(find $(REV2_SRC)/rtl -type f | sort | tr '\n' ' ')"
+
+# ECO STAGE
+# On the rebuilt base database: the patched logic mapped onto named spares and the tie pairs rewired, the
+# changed nets routed in a scratch session with every other net held, and their wires spliced into the
+# patched DEF. The database of the revision is read back from that DEF.
+BASE_PNR_DIR := $(BUILD)/pnr
+REV2_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(REV2_PNR_DIR) PNR_THREADS=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+    PNR_NETLIST=$(SYN_NETLIST) PNR_SDC=$(PNR_SDC)
+REV2_STAGE := flow/metal_rev2.tcl flow/metal_route.tcl flow/metal_final.tcl flow/splice_def.py
+
+$(REV2_PNR_DIR)/metal.sha256: $(BASE_PNR_DIR)/8_eco.odb FORCE
+	$(call content_stamp,$(BASE_PNR_DIR)/8_eco.def $(PNR_COMMON) $(REV2_STAGE),$(shell $(PNR_EXE) -version))
+
+$(REV2_PNR_DIR)/9_metal.odb: $(REV2_PNR_DIR)/metal.sha256
+	rm -f $@ $(REV2_PNR_DIR)/9_metal.def
+	mkdir -p $(REV2_PNR_DIR)/reports
+	$(REV2_RUN) METAL_BASE_DB=$(BASE_PNR_DIR)/8_eco.odb $(PNR_EXE) -no_init -exit flow/metal_rev2.tcl \
+	    > $(REV2_PNR_DIR)/metal.log 2>&1 || { tail -20 $(REV2_PNR_DIR)/metal.log; exit 1; }
+	$(REV2_RUN) METAL_PATCHED_DEF=$(REV2_PNR_DIR)/9_metal_patched.def METAL_NETS=$(REV2_PNR_DIR)/reports/metal_rev2_nets.txt \
+	    $(PNR_EXE) -no_init -exit flow/metal_route.tcl > $(REV2_PNR_DIR)/metal_route.log 2>&1 \
+	    || { tail -20 $(REV2_PNR_DIR)/metal_route.log; exit 1; }
+	$(PYTHON) flow/splice_def.py --patched $(REV2_PNR_DIR)/9_metal_patched.def \
+	    --routed $(REV2_PNR_DIR)/9_metal_routed_scratch.def --nets $(REV2_PNR_DIR)/reports/metal_rev2_nets.txt \
+	    --out $(REV2_PNR_DIR)/9_metal.def
+	$(REV2_RUN) $(PNR_EXE) -no_init -exit flow/metal_final.tcl > $(REV2_PNR_DIR)/metal_final.log 2>&1 \
+	    || { rm -f $@; tail -20 $(REV2_PNR_DIR)/metal_final.log; exit 1; }
+	grep "^metal revision 2:" $(REV2_PNR_DIR)/metal.log
+	cat $(REV2_PNR_DIR)/reports/metal_rev2_spares.csv
+
+# REPORTS AND CHECKS
+# The base layout's report and check targets, run on the revision's database. The placement, the chains and
+# the stages before the ECO are the base layout's.
+REV2_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(REV2_PNR_DIR) FINAL_DB=$(REV2_PNR_DIR)/9_metal.odb \
+    ROUTE_MARKER_REPORTS=$(REV2_PNR_DIR)/reports/metal_route_drc.rpt DFT_DIR=$(REV2_DIR)/dft \
+    DFT_CHAIN_REPORT=$(BASE_PNR_DIR)/reports/scan_chains.txt HOLD_STAGE_DIR=$(BASE_PNR_DIR) \
+    RTL_LIST=$(REV2_SRC)/files.f
+REV2_HANDOFF = $(MAKE) --no-print-directory HANDOFF_DIR=$(BUILD)/handoff_metal_rev2 \
+    HANDOFF_DB=$(REV2_PNR_DIR)/9_metal.odb HANDOFF_GDS=$(REV2_PNR_DIR)/$(TOP).gds VIEWS_DIR=views/metal_rev2
+
+.PHONY: metal-rev2-build metal-rev2-checks metal-rev2-handoff metal-rev2-views-update metal-rev2-hold
+
+metal-rev2: $(REV2_PNR_DIR)/9_metal.odb
+	$(REV2_MAKE) eco-report
+	cat $(REV2_PNR_DIR)/reports/eco_summary.txt
+
+metal-rev2-build: metal-rev2-synth $(REV2_PNR_DIR)/9_metal.odb
+	$(REV2_MAKE) gds route-picture
+	$(REV2_HANDOFF) $(addprefix $(BUILD)/handoff_metal_rev2/,$(notdir $(HANDOFF_VIEWS)))
+
+metal-rev2-handoff: metal-rev2-build
+	$(REV2_HANDOFF) handoff
+
+metal-rev2-views-update: metal-rev2-build
+	$(REV2_HANDOFF) views-update
+
+# Cells added for hold, equal to the base layout's since the ECO adds no cell.
+metal-rev2-hold: $(REV2_PNR_DIR)/9_metal.odb
+	$(MAKE) --no-print-directory $(BASE_PNR_DIR)/reports/hold_cells.txt
+	$(REV2_MAKE) $(REV2_PNR_DIR)/reports/hold_cells.txt
+	grep -v "^#" $(BASE_PNR_DIR)/reports/hold_cells.txt > $(REV2_PNR_DIR)/reports/hold_cells_base.txt
+	grep -v "^#" $(REV2_PNR_DIR)/reports/hold_cells.txt > $(REV2_PNR_DIR)/reports/hold_cells_rev2.txt
+	@if cmp -s $(REV2_PNR_DIR)/reports/hold_cells_base.txt $(REV2_PNR_DIR)/reports/hold_cells_rev2.txt; \
+	then echo "hold cells: PASS, the same as the base layout's"; \
+	else diff $(REV2_PNR_DIR)/reports/hold_cells_base.txt $(REV2_PNR_DIR)/reports/hold_cells_rev2.txt; \
+	    echo "hold cells: FAIL"; exit 1; fi
+
+metal-rev2-checks: metal-rev2-build
+	status=0; \
+	$(REV2_MAKE) eco-report clock-report shift-report route-markers spare-reach || status=1; \
+	$(REV2_MAKE) dft-checks DFT_DB=$(REV2_PNR_DIR)/9_metal.odb || status=1; \
+	$(REV2_MAKE) bench-4state BENCH4_GRADES="design_metal_rev2.json design_metal_rev2_1ghz.json" || status=1; \
+	$(MAKE) --no-print-directory metal-rev2-hold || status=1; \
+	exit $$status
+
+# SIGN-OFF
+# make signoff builds and signs off both revisions, the base first.
+SIGNOFF_CONFIGS += $(REV2_CONFIGS)
+SIGNOFF_MORE_CHECKS += metal-rev2-checks
+signoff: metal-rev2-build

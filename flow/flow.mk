@@ -6,6 +6,11 @@ SHIFT_SDC ?= constraints/bise_shift.sdc
 # A fixed thread count, so that layout runs repeat exactly whatever THREADS is.
 PNR_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# The database and DEF that the reports, the GDS and the checks read: the base layout's last stage unless a
+# revision names its own.
+FINAL_DB ?= $(PNR_DIR)/8_eco.odb
+FINAL_DEF ?= $(FINAL_DB:.odb=.def)
+ROUTE_MARKER_REPORTS ?= $(PNR_DIR)/reports/route_drc.rpt $(PNR_DIR)/reports/eco_drc.rpt
 PICTURE_EXE ?= openroad
 
 PNR_COMMON := flow/settings.tcl flow/setup.tcl $(PNR_HOOKS) $(PNR_SDC) $(filter-out $(PNR_SDC),$(wildcard constraints/*.sdc))
@@ -24,7 +29,7 @@ $(PNR_RUN) $(1) > $(2) 2>&1 || { rm -f $@; tail -30 $(2); exit 1; }
 endef
 
 .PHONY: pin-plan floorplan pdn place place-picture check-floorplan repair cts shift-hold global-route route eco gds path-groups \
-    route-picture clock-report shift-report route-markers signoff
+    route-picture clock-report shift-report route-markers signoff eco-report
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -77,8 +82,8 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/place.sha256 $(PNR_DIR)/2_pdn.odb
 $(PNR_DIR)/bise_place.jpg: $(PNR_DIR)/3_place.odb flow/picture.tcl
 	$(call picture,$(PNR_DIR)/3_place.def)
 
-$(PNR_DIR)/bise_route.jpg: $(PNR_DIR)/8_eco.odb flow/picture.tcl
-	$(call picture,$(PNR_DIR)/8_eco.def)
+$(PNR_DIR)/bise_route.jpg: $(FINAL_DB) flow/picture.tcl
+	$(call picture,$(FINAL_DEF))
 
 # PLACEMENT REPAIR
 $(PNR_DIR)/repair.sha256: $(PNR_DIR)/place.sha256 FORCE
@@ -133,7 +138,7 @@ $(PNR_DIR)/7_route.odb: $(PNR_DIR)/route.sha256 $(PNR_DIR)/6_grt.odb
 # Setup, hold, slew and load are repaired on extracted wires in the flow's session. Timing after it is then
 # reported one mode and corner a session, as sign-off times it.
 ECO_MODES ?= func 1ghz_func shift
-ECO_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) ECO_DB=$(PNR_DIR)/8_eco.odb
+ECO_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) ECO_DB=$(FINAL_DB)
 
 $(PNR_DIR)/eco.sha256: $(PNR_DIR)/route.sha256 FORCE
 	$(call content_stamp,$< $(PNR_COMMON) flow/eco.tcl flow/trunks.tcl,$(PNR_EXE))
@@ -141,7 +146,9 @@ $(PNR_DIR)/eco.sha256: $(PNR_DIR)/route.sha256 FORCE
 $(PNR_DIR)/8_eco.odb: $(PNR_DIR)/eco.sha256 $(PNR_DIR)/7_route.odb
 	$(call pnr_stage,flow/eco.tcl,$(PNR_DIR)/eco.log)
 
-$(PNR_DIR)/reports/eco_summary.txt: $(PNR_DIR)/8_eco.odb flow/eco_timing.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+eco-report: $(PNR_DIR)/reports/eco_summary.txt
+
+$(PNR_DIR)/reports/eco_summary.txt: $(FINAL_DB) flow/eco_timing.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 	echo "# ps after the ECO on extracted wires: mode corner setup hold output_setup output_hold setup_tns hold_tns" > $@.new
 	for mode in $(ECO_MODES); do \
 	  for corner in slow fast; do \
@@ -161,8 +168,8 @@ GDS_CELLS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
     $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-$(PNR_DIR)/$(TOP).gds: $(PNR_DIR)/8_eco.odb flow/stream_gds.py
-	$(GDS_EXE) -zz -rd def_file=$(PNR_DIR)/8_eco.def -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(PNR_DIR)/$(TOP).gds: $(FINAL_DB) flow/stream_gds.py
+	$(GDS_EXE) -zz -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    -rd lef_files="$(GDS_LEFS)" -rd cell_gds_files="$(GDS_CELLS)" -rd allow_empty='fake.*' \
 	    -r flow/stream_gds.py > $(PNR_DIR)/gds.log 2>&1 || { rm -f $@; tail $(PNR_DIR)/gds.log; exit 1; }
 	tail -1 $(PNR_DIR)/gds.log
@@ -171,7 +178,7 @@ $(PNR_DIR)/$(TOP).gds: $(PNR_DIR)/8_eco.odb flow/stream_gds.py
 # Insertion, skew and crossing-pair arrival on the routed layout, one corner a session, with extracted wires,
 # under the functional constraints of each speed grade (no prefix for 800 MHz, 1ghz_ for 1 GHz).
 define clock_report
-	PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) CLOCK_DB=$(PNR_DIR)/8_eco.odb CLOCK_CORNER=$(2) \
+	PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) CLOCK_DB=$(FINAL_DB) CLOCK_CORNER=$(2) \
 	    CLOCK_SDC=constraints/bise_$(1)func.sdc CLOCK_PARASITICS=extract CLOCK_REPORT=$@.new \
 	    $(PNR_EXE) -no_init -exit scripts/clock_report.tcl > $(PNR_DIR)/clock_$(1)$(2).log 2>&1 \
 	    || { mv -f $@.new $@.failed; tail -5 $(PNR_DIR)/clock_$(1)$(2).log; exit 1; }
@@ -179,17 +186,17 @@ define clock_report
 endef
 
 $(PNR_DIR)/reports/clock_slow.txt $(PNR_DIR)/reports/clock_fast.txt: $(PNR_DIR)/reports/clock_%.txt: \
-    $(PNR_DIR)/8_eco.odb scripts/clock_report.tcl flow/settings.tcl
+    $(FINAL_DB) scripts/clock_report.tcl flow/settings.tcl
 	$(call clock_report,,$*)
 
 $(PNR_DIR)/reports/clock_1ghz_slow.txt $(PNR_DIR)/reports/clock_1ghz_fast.txt: $(PNR_DIR)/reports/clock_1ghz_%.txt: \
-    $(PNR_DIR)/8_eco.odb scripts/clock_report.tcl flow/settings.tcl
+    $(FINAL_DB) scripts/clock_report.tcl flow/settings.tcl
 	$(call clock_report,1ghz_,$*)
 
 # SHIFT-MODE HOLD REPORT
 # Inputs under the shift margin on the routed layout, one corner a session, with extracted wires. A miss
 # fails the target.
-$(PNR_DIR)/reports/shift_routed_%.txt: $(PNR_DIR)/8_eco.odb flow/shift_ports.tcl flow/settings.tcl $(SHIFT_SDC)
+$(PNR_DIR)/reports/shift_routed_%.txt: $(FINAL_DB) flow/shift_ports.tcl flow/settings.tcl $(SHIFT_SDC)
 	$(SHIFT_PORTS) SHIFT_DB=$< SHIFT_CORNER=$* SHIFT_PARASITICS=extract SHIFT_REPORT=$@.new \
 	    $(PNR_EXE) -no_init -exit flow/shift_ports.tcl > $(PNR_DIR)/shift_routed_$*.log 2>&1 \
 	    || { mv -f $@.new $@.failed; tail -5 $(PNR_DIR)/shift_routed_$*.log; exit 1; }
@@ -198,9 +205,9 @@ $(PNR_DIR)/reports/shift_routed_%.txt: $(PNR_DIR)/8_eco.odb flow/shift_ports.tcl
 
 # ROUTER MARKERS
 # The router marks every port on the notch edges (tools/README.rst), and any other marker fails.
-route-markers: $(PNR_DIR)/8_eco.odb
-	$(PYTHON) scripts/route_markers.py --def $(PNR_DIR)/8_eco.def \
-	    --markers $(PNR_DIR)/reports/route_drc.rpt $(PNR_DIR)/reports/eco_drc.rpt --report $(PNR_DIR)/reports/route_markers.txt
+route-markers: $(FINAL_DB)
+	$(PYTHON) scripts/route_markers.py --def $(FINAL_DEF) \
+	    --markers $(ROUTE_MARKER_REPORTS) --report $(PNR_DIR)/reports/route_markers.txt
 
 # SIGN-OFF
 # Everything is built to GDS, then the sign-off command and the project's own checks run. Their failures are
@@ -208,11 +215,13 @@ route-markers: $(PNR_DIR)/8_eco.odb
 # Both speed grades are signed off on the one layout, one whole run at a time.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS ?= $(TOP) $(TOP)_1ghz
+SIGNOFF_MORE_CHECKS ?=
 signoff: $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/bise_route.jpg
 	status=0; for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) eco clock-report shift-report check-floorplan route-markers spare-reach || status=1; \
-	$(MAKE) dft-checks DFT_DB=$(PNR_DIR)/8_eco.odb || status=1; \
-	$(MAKE) bench-4state || status=1; exit $$status
+	$(MAKE) dft-checks DFT_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) bench-4state || status=1; \
+	for target in $(SIGNOFF_MORE_CHECKS); do $(MAKE) $$target || status=1; done; exit $$status
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(PNR_DIR)/3_place.odb
@@ -238,8 +247,10 @@ $(PNR_DIR)/reports/groups_grt.txt: $(PNR_DIR)/6_grt.odb scripts/path_groups.tcl
 # HOLD CELLS BY CLASS
 # The cells added for hold on the routed layout, by endpoint class and by the stage that added them, and the
 # hold slack before repair (every hold cell taken out, estimated wires, fast corner) in each mode.
-HOLD_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) HOLD_DB=$(PNR_DIR)/8_eco.odb \
-    HOLD_STAGES="cts=$(PNR_DIR)/5_cts.def shift=$(PNR_DIR)/5_shift.def grt=$(PNR_DIR)/6_grt.def" HOLD_LAST_STAGE=eco
+HOLD_STAGE_DIR ?= $(PNR_DIR)
+HOLD_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) HOLD_DB=$(FINAL_DB) \
+    HOLD_STAGES="cts=$(HOLD_STAGE_DIR)/5_cts.def shift=$(HOLD_STAGE_DIR)/5_shift.def grt=$(HOLD_STAGE_DIR)/6_grt.def" \
+    HOLD_LAST_STAGE=eco
 HOLD_REPORTS = $(PNR_DIR)/reports/hold_cells.txt $(PNR_DIR)/reports/hold_before_func.txt $(PNR_DIR)/reports/hold_before_shift.txt
 
 .PHONY: hold-report
@@ -247,12 +258,12 @@ hold-report: $(HOLD_REPORTS)
 	cat $(PNR_DIR)/reports/hold_cells.txt
 	for mode in func shift; do sed -n '/^# before/,$$p' $(PNR_DIR)/reports/hold_before_$$mode.txt; done
 
-$(PNR_DIR)/reports/hold_cells.txt: $(PNR_DIR)/8_eco.odb scripts/hold_report.tcl
+$(PNR_DIR)/reports/hold_cells.txt: $(FINAL_DB) scripts/hold_report.tcl
 	$(HOLD_RUN) HOLD_REPORT=$@.new $(PNR_EXE) -no_init -exit scripts/hold_report.tcl > $(PNR_DIR)/hold_cells.log 2>&1 \
 	    || { tail -5 $(PNR_DIR)/hold_cells.log; exit 1; }
 	mv -f $@.new $@
 
-$(PNR_DIR)/reports/hold_before_%.txt: $(PNR_DIR)/8_eco.odb scripts/hold_report.tcl constraints/bise_%.sdc
+$(PNR_DIR)/reports/hold_before_%.txt: $(FINAL_DB) scripts/hold_report.tcl constraints/bise_%.sdc
 	$(HOLD_RUN) HOLD_REPORT=$@.new HOLD_DETAILS=$(PNR_DIR)/reports/hold_before_$*_ends.txt HOLD_SDC=constraints/bise_$*.sdc \
 	    HOLD_MODE=$* HOLD_CORNER=fast $(PNR_EXE) -no_init -exit scripts/hold_report.tcl > $(PNR_DIR)/hold_before_$*.log 2>&1 \
 	    || { tail -5 $(PNR_DIR)/hold_before_$*.log; exit 1; }

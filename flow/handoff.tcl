@@ -193,12 +193,34 @@ switch $step {
       }
       error "no clock root behind [[$iterm getInst] getName]"
     }
+    # A spare is used once a pin that the group ties (a gate's input, a flop's D, reset or set, a scan
+    # mux's functional input) is on another net.
+    proc spare_used {inst} {
+      set master [[$inst getMaster] getName]
+      if {[string match TIE* $master]} { return 0 }
+      if {[string match *_scan_mux [$inst getName]]} {
+        set pins B2
+      } elseif {[string match SDF* $master]} {
+        set pins D
+      } elseif {[[$inst getMaster] isSequential]} {
+        set pins {RESETN SETN}
+      } else {
+        set pins [lmap iterm [$inst getITerms] {
+          expr {[$iterm isInputSignal] ? [[$iterm getMTerm] getName] : [continue]}
+        }]
+      }
+      foreach pin $pins {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL" || ![regexp {^spare_\d+_(low|high)$} [$net getName]]} { return 1 }
+      }
+      return 0
+    }
     set rows {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
       set master [$inst getMaster]
       if {[regexp {^spare_\d+_} $name]} {
-        set use spare
+        set use [expr {[spare_used $inst] ? "used" : "spare"}]
       } elseif {[regexp $metal_rev_pattern $name -> bit level]} {
         set use "metal_rev\[$bit\]"
       } else {
@@ -208,7 +230,7 @@ switch $step {
       set tree -
       if {[$master isSequential]} { lassign [clock_of [$inst findITerm CLK] $roots] clock tree }
       set driven -
-      if {$use ne "spare"} {
+      if {[string match metal_rev* $use]} {
         set driven free
         foreach iterm [$inst getITerms] {
           if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {

@@ -95,7 +95,7 @@ bench-4state-grade:
 
 # SPARE REACH
 # Every placed cell within reach of a spare group's middle, on the routed DEF unless SPARE_DEF names another.
-SPARE_DEF ?= $(PNR_DIR)/8_eco.def
+SPARE_DEF ?= $(FINAL_DEF)
 SPARE_REACH ?= 20
 SPARE_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
     $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
