@@ -245,12 +245,17 @@ budgets count from the mean arrival at the port registers.
      - 188.2 / 194.0 / 180.9
      - sign-off, signoff_08
    * - clock at sign-off's reference register of the clk_core budgets
-       (u_bi.u_walker.epoch_lines[8] at SS, u_log.out_entry[401] at FF),
-       midway between early and late
-     - 310.3
-     - 189.1
-     - the layout tool's timer on extracted wires, release 2.1 layout
-       (signoff_07); not measured again on this layout
+       (u_bi.u_bic.queue_addr[7][36] at SS,
+       u_bi.u_walker.u_response.out_data[43] at FF), midway between early
+       and late
+     - 308.8
+     - 188.2
+     - the layout tool's timer on extracted wires, refreg_01
+   * - clock at the standalone SDCs' reference register of the clk_core
+       budgets (spare_47_scan_flop), midway between early and late
+     - 309.1
+     - 190.3
+     - the layout tool's timer on extracted wires, refreg_01
    * - spread of the port registers about their mean, clk_core
      - 13.2
      - 14.2
@@ -593,14 +598,20 @@ an object name.
      - resets.sdc (func), bise_shift.sdc (shift)
 
 The port budgets count from the clock arrival at one register, the one
-nearest the mean arrival of its clock at SS. That register is
-``u_log.write_data[379]$_DFF_P_/CLK`` for clk_core in both grades and
-``u_drain.out_line[173]$_DFF_P_/CLK`` for clk_scan. Sign-off picks its own
-register at each corner. On the release 1.0 layout its clk_core register at
-FF had a late arrival 1.7 ps before ours; that was not measured again on
-this layout. The drain and register budgets count
-from drain_clk and reg_clk at their pins, since those clocks reach no
-register.
+nearest the mean arrival of its clock at SS. On this layout that register is
+the spare flop ``spare_47_scan_flop/CLK`` for clk_core in both grades and
+``u_bi.u_tracker.allocate_select[0]$_DFF_PP1_/CLK`` for clk_scan. Sign-off
+picks its own register at each corner. For clk_core it takes
+``u_bi.u_bic.queue_addr[7][36]$_DFFE_PP_/CLK`` at SS and
+``u_bi.u_walker.u_response.out_data[43]$_DFFE_PP_/CLK`` at FF in both
+grades (run refreg_01). Read with the layout tool's timer on extracted
+wires, the two registers lie within 0.8 ps at SS. At FF sign-off's register
+arrives 2.3 ps (late) and 2.0 ps (early) before ours, where it was 1.7 ps
+(late) on the release 1.0 layout. A parent that times the standalone SDC at
+FF therefore reads input hold up to 2.0 ps and output setup up to 2.3 ps
+better than sign-off does, and input setup and output hold worse by as much.
+The drain and register budgets count from drain_clk and reg_clk at their
+pins, since those clocks reach no register.
 
 Check of the views
 ~~~~~~~~~~~~~~~~~~

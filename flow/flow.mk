@@ -186,6 +186,33 @@ $(PNR_DIR)/reports/clock_1ghz_slow.txt $(PNR_DIR)/reports/clock_1ghz_fast.txt: $
     $(PNR_DIR)/8_eco.odb scripts/clock_report.tcl flow/settings.tcl
 	$(call clock_report,1ghz_,$*)
 
+# REFERENCE REGISTERS
+# clk_core at the port budgets' reference register of the standalone SDC and at sign-off's at SS and FF, one
+# corner a session, for each speed grade. The database, the views and sign-off's output are no prerequisites,
+# so that the probe never starts a layout stage or a sign-off run.
+REFERENCE_DB ?= $(PNR_DIR)/8_eco.odb
+REFERENCE_HANDOFF ?= $(BUILD)/handoff
+REFERENCE_SIGNOFF ?= $(BUILD)/signoff
+REFERENCE_DIR ?= $(BUILD)/reference
+
+.PHONY: reference-clock
+reference-clock:
+	@mkdir -p $(REFERENCE_DIR)
+	for grade in "" 1ghz_; do \
+	  config=$(TOP)$${grade:+_1ghz}; \
+	  for corner in slow fast; do \
+	    report=$(REFERENCE_DIR)/reference_$${grade}$$corner; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) REFERENCE_DB=$(REFERENCE_DB) REFERENCE_CORNER=$$corner \
+	      REFERENCE_SDC=constraints/$(TOP)_$${grade}func.sdc REFERENCE_REPORT=$$report.new \
+	      REFERENCE_SDCS="$(REFERENCE_HANDOFF)/$(TOP)_$${grade}func.sdc \
+	        $(REFERENCE_SIGNOFF)/$$config/timing/func/SS/effective.sdc $(REFERENCE_SIGNOFF)/$$config/timing/func/FF/effective.sdc" \
+	      $(PNR_EXE) -no_init -exit scripts/reference_clock.tcl > $$report.log 2>&1 \
+	      || { rm -f $$report.new; tail -5 $$report.log; exit 1; }; \
+	    mv -f $$report.new $$report.txt; \
+	    cat $$report.txt; \
+	  done; \
+	done
+
 # SHIFT-MODE HOLD REPORT
 # Inputs under the shift margin on the routed layout, one corner a session, with extracted wires. A miss
 # fails the target.

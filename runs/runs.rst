@@ -362,3 +362,12 @@ bounding box.
      - 0
      - 1,734 (notch only)
      - 16,932 / 53.0 %
+   * - refreg_01
+     - 3f9ff6d
+     - measurement only: clk_core at the port budgets' reference registers of the hand-off and of sign-off, SS and FF, both grades, on the release 2.2 layout; at FF sign-off's arrives 2.3 ps (late) before ours
+     -
+     -
+     -
+     -
+     -
+     -
