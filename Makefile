@@ -41,10 +41,13 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 check: check-function bench-4state place check-equivalence check-early check-floorplan dft-checks check-spares
 	@echo "CHECK PASS"
 
-# Coverage and mutants once, at 800 MHz; the 1 GHz grade runs the same bench at its own clk_core period.
-check-function:
+# Coverage and mutants once a revision, at 800 MHz; the 1 GHz grade runs the same bench at its own clk_core
+# period. Revision 2 runs on the patched copy of the sources.
+check-function: metal-rev2-sources
 	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_DIR)/function -j $(THREADS)
 	signoff run signoff/$(TOP)_1ghz.toml --only lock,design,bench --out $(CI_DIR)/function_1ghz -j $(THREADS)
+	signoff run signoff/$(TOP)_metal_rev2.toml --only $(CI_CHECKS) --out $(CI_DIR)/function_metal_rev2 -j $(THREADS)
+	signoff run signoff/$(TOP)_metal_rev2_1ghz.toml --only lock,design,bench --out $(CI_DIR)/function_metal_rev2_1ghz -j $(THREADS)
 
 check-equivalence: $(PNR_DIR)/3_place.odb
 	$(write_netlist)

@@ -525,3 +525,68 @@ it.
      - The interface describes bits 31:4 as the block identifier, which
        software matches, and bits 3:0 as METAL_REV, 1 in the base layers.
      - test=registers reads and checks both fields
+
+Metal revision 2 review
+-----------------------
+
+Metal revision 2 is a metal-only ECO on the base layers of release 2.2 that
+makes the ECC counts stop at 0xFFFF, poisons lines whose data or metadata
+can't be trusted and sets METAL_REV to 2. The plan was checked before the
+first script for its timing through spare cells, for the wires that an
+incremental route would move, for the mask list and for the poison rule
+itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * -
+     - finding
+     - outcome
+     - covered by
+   * - M1
+     - The saturation enable runs from a count register behind its clock
+       gate into that gate's enable. Built as a 16-input AND of x1 spares
+       spread over four to eight groups, with 30 to 50 um between levels, it
+       comes to about 0.95 ns at SS against the 1 GHz cycle, and no cell can
+       be resized.
+     - The path is budgeted from the spare map before any spare is chosen,
+       and nets that the netlist has are used first. The incrementer's
+       inverted carry into bit 15 gives "all ones" with one NOR2, so the
+       enable takes two NOR2 gates a count. At SS and 1 GHz the carry is at
+       996.2 ps and the enable is required at 1,191.9 ps, so the detection
+       is not registered and needs no spacing assertion.
+     - setup at SS in both grades on the revision 2 layout, equivalence of
+       the revision's netlist with the patched RTL, metal_01, signoff_09
+   * - M2
+     - The tie pairs lie within about 30 um of the root clock mux, the
+       divider gates and the M6/M7 trunks. An incremental route moves
+       neighbouring wires and clock trunks whatever their wire type, so
+       untouched paths, clk_core insertion, the crossing pairs and hold at FF
+       could shift, and no bound on rerouted nets could hold.
+     - The changed nets are routed in a scratch session from the patched
+       DEF with every other net held as special wiring, and only their wires
+       are spliced into the patched DEF. The configurations hold
+       nets_rerouted to the changed-net count.
+     - [frozen] nets_rerouted and the clock report on the revision 2 layout,
+       signoff_09
+   * - M3
+     - Moving METAL_REV bit 0 from its TIEHI to its TIELO removes a V1 via
+       on one M1 pin and adds one on the other, each with its own M1
+       enclosure, so a mask check that failed on any change below the
+       routing metals would fail on every metal revision.
+     - The mask list fails on any change below M1 (wells, implants, fin,
+       active, gate, gate cut, SDT, LISD, LIG, V0) and on M1 away from an
+       added or removed V1 via, and reports every changed layer from M1 and
+       V1 up.
+     - changed-mask list in make handoff, seen to fail on bad inputs
+   * - M4
+     - A poisoned MemWr is logged and its stored poison bit, which the
+       metadata parity covers, flips. With poison as the received bit OR
+       uncorrectable, the line leaves with drain_poison 0, drain_meta_error
+       1 and clean data, and a front end that stores poison with the line
+       stores the host's poisoned data as good.
+     - drain_poison is the logged poison OR uncorrectable OR metadata parity
+       error, and the bench expects poison on a metadata-error line.
+     - revision 2 bench runs with a stored poison bit flipped and with a
+       double-bit error, bench_2_3

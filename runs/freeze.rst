@@ -83,6 +83,19 @@ Changes after the freeze
      - the base-layer release (release 2.2) needs a field that software
        can read to tell metal revisions apart, set by metal alone; planned
        in the architecture's section on spare cells and metal revision
+   * - 47323a4
+     - metal revision 2 as a patch in eco/metal_rev2 that make applies to a
+       copy of rtl/ and tb/: each ECC count's clock gate enable takes "count
+       not all ones", drain_poison of the decoded line is the logged poison
+       OR uncorrectable OR metadata parity error, and METAL_REV is 2 (ID
+       0x0B15_E002); rtl/ and tb/ stay as released in 2.2
+     - a stuck bit in one log row corrects about one drained line in 256,
+       so at the full drain rate the corrected count wraps about every
+       42 ms and a poll can read any value; a front end that stores
+       drain_poison with the line stored uncorrectable data, and lines whose
+       stored poison bit had flipped, as good (design review M4). Both are
+       mended in metal on the release 2.2 base layers, so the released
+       sources stay as they are and the change is a patch
 
 Synthesis at CT_DEPTH 32, before and after the tracker change:
 

@@ -58,8 +58,8 @@ built = "build/handoff_metal_rev2/bise_spares.csv"
 [frozen]
 start = "build/pnr/8_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "the changed nets are routed on M2 to M7, the signal layers of the base layout, and reach the cells' M1 pins through V1 vias, each with its own M1 enclosure; no other M1 shape changes"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the ECO routes its changed nets on M2 to M7, the signal layers of the base layout, and reaches the cells' M1 pins through V1 vias, each with its own M1 enclosure, so M1 to M7 and V1 to V6 change at those nets alone (nets_rerouted); V7 and up carry only the power grid, which stays as it is"
 
 [[goal]]
 figure = "cells_added"
