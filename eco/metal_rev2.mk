@@ -63,11 +63,11 @@ $(REV2_PNR_DIR)/9_metal.odb: $(REV2_PNR_DIR)/metal.sha256
 # REPORTS AND CHECKS
 # The base layout's report and check targets, run on the revision's database. The placement, the chains and
 # the stages before the ECO are the base layout's.
-REV2_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(REV2_PNR_DIR) FINAL_DB=$(REV2_PNR_DIR)/9_metal.odb \
+REV2_MAKE = $(MAKE) --no-print-directory REV2_SUBMAKE=1 PNR_DIR=$(REV2_PNR_DIR) FINAL_DB=$(REV2_PNR_DIR)/9_metal.odb \
     ROUTE_MARKER_REPORTS=$(REV2_PNR_DIR)/reports/metal_route_drc.rpt DFT_DIR=$(REV2_DIR)/dft \
     DFT_CHAIN_REPORT=$(BASE_PNR_DIR)/reports/scan_chains.txt HOLD_STAGE_DIR=$(BASE_PNR_DIR) \
     RTL_LIST=$(REV2_SRC)/files.f
-REV2_HANDOFF = $(MAKE) --no-print-directory HANDOFF_DIR=$(BUILD)/handoff_metal_rev2 \
+REV2_HANDOFF = $(MAKE) --no-print-directory REV2_SUBMAKE=1 HANDOFF_DIR=$(BUILD)/handoff_metal_rev2 \
     HANDOFF_DB=$(REV2_PNR_DIR)/9_metal.odb HANDOFF_GDS=$(REV2_PNR_DIR)/$(TOP).gds VIEWS_DIR=views/metal_rev2
 
 .PHONY: metal-rev2-build metal-rev2-checks metal-rev2-handoff metal-rev2-views-update metal-rev2-hold
@@ -80,8 +80,23 @@ metal-rev2-build: metal-rev2-synth $(REV2_PNR_DIR)/9_metal.odb
 	$(REV2_MAKE) gds route-picture
 	$(REV2_HANDOFF) $(addprefix $(BUILD)/handoff_metal_rev2/,$(notdir $(HANDOFF_VIEWS)))
 
-metal-rev2-handoff: metal-rev2-build
+metal-rev2-handoff: metal-rev2-build $(BUILD)/handoff_metal_rev2/$(TOP)_masks.txt
 	$(REV2_HANDOFF) handoff
+
+# CHANGED MASKS
+# A per-layer XOR of the two revisions' GDS files. It fails on any change below M1, and on M1 away from the
+# enclosure of an added or removed V1 via. The GDS writer numbers the DEF reader's blockage and region layers
+# itself, so they are named here.
+MASK_PYTHON ?= $(PYTHON_EXE)
+
+$(BUILD)/handoff_metal_rev2/$(TOP)_masks.txt: $(BASE_PNR_DIR)/$(TOP).gds $(REV2_PNR_DIR)/$(TOP).gds scripts/mask_diff.py
+	@test -n "$(MASK_PYTHON)" || { echo "FAIL: no Python with the klayout module (PYTHON_EXE)"; exit 1; }
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(MASK_PYTHON) scripts/mask_diff.py --base $(BASE_PNR_DIR)/$(TOP).gds \
+	    --revised $(REV2_PNR_DIR)/$(TOP).gds --top $(TOP) --report $@.new --def-layer PLACEMENT_BLK=31/0 \
+	    --def-layer REGIONS=32/0 --allow-empty 'fake.*' --threads 4 || { mv -f $@.new $@.failed; exit 1; }
+	mv -f $@.new $@
+	tail -20 $@
 
 metal-rev2-views-update: metal-rev2-build
 	$(REV2_HANDOFF) views-update
@@ -105,8 +120,11 @@ metal-rev2-checks: metal-rev2-build
 	$(MAKE) --no-print-directory metal-rev2-hold || status=1; \
 	exit $$status
 
-# SIGN-OFF
-# make signoff builds and signs off both revisions, the base first.
+# SIGN-OFF AND HAND-OFF
+# make signoff and make handoff take both revisions, the base first.
+ifndef REV2_SUBMAKE
 SIGNOFF_CONFIGS += $(REV2_CONFIGS)
 SIGNOFF_MORE_CHECKS += metal-rev2-checks
 signoff: metal-rev2-build
+handoff: metal-rev2-handoff
+endif
