@@ -445,8 +445,52 @@ A metal fix uses the map as follows:
   (``metal_rev[N]`` lines in the map, ``used`` and ``free``). Software
   matches ID bits 31:4 only.
 
-The fix itself is a scripted stage on the released database, signed off
-with a configuration of its own; it is not part of this release.
+A fix is a scripted stage on the released database, signed off with a
+configuration of its own. Metal revision 2 below is the first.
+
+Metal revision 2
+----------------
+
+Release 2.3 is metal revision 2 of both grades on the base layers of release
+2.2. Software reads ID 0x0B15_E002 (METAL_REV 2). Two behaviours change
+(*Burgasa-BISE interface*, "Metal revisions"):
+
+- CNT_ECC's two 16-bit counts stop at 0xFFFF until rst_core_n, so a count
+  never reads lower than the number of lines with that error. The seven
+  event counters still wrap.
+- drain_poison is the logged poison OR drain_ecc_uncorrectable OR
+  drain_meta_error of the same line. A front end that stores drain_poison
+  with the line stores no corrupt data as good. The three flags report as
+  before.
+
+Nothing else at the ports changes: pins, LEF, clocks, resets, constraints
+and timing budgets are those of release 2.2. The revision uses eight spare
+cells in five groups and rewires two tie pairs (``used`` lines of
+``views/metal_rev2/bise_spares.csv``), with 28 changed nets. No cell is
+added, removed, moved or resized, and every other wire and the clock tree
+stay as released.
+
+Only metal and via masks change. ``make handoff`` compares the GDS of the
+two revisions layer by layer (``build/handoff_metal_rev2/bise_masks.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - masks
+     - state in revision 2
+   * - wells, implants, fin, active, gate, gate cut, SDT, LISD, LIG, V0
+     - unchanged
+   * - M1
+     - unchanged (the V1 vias onto the cells' pins need no new M1 shape)
+   * - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+     - changed, 12 masks
+   * - V7, M8, V8, M9 and the pad layer
+     - unchanged
+
+The views of revision 2 (GDS, netlist, SPEF, timing models, standalone SDCs
+and the spare map) are built beside the base ones in
+``build/handoff_metal_rev2``, and the LEF, Liberty and spare map are
+committed under ``views/metal_rev2``.
 
 Power
 -----

@@ -371,3 +371,12 @@ bounding box.
      -
      -
      -
+   * - metal_01
+     - 5b08cf3
+     - metal revision 2 ECO stage, two mappings: the first missed by 4.3 ps at 1 GHz on the poison path, the second (a BUFx2 across the drain) taken
+     - +66.4 (flow, 1 GHz), +199.2 (800 MHz)
+     - 0
+     - +9.7 (flow, FF)
+     - 0
+     - 1,734 (notch only)
+     - 16,932 / 53.0 %
