@@ -1544,6 +1544,53 @@ listed under Counterexamples as bench cases. The testbench also runs
 on the synthesized and the final netlists, from random start states and from
 all ones, and the resets are tested there from those starts.
 
+Revision 2 checks
+~~~~~~~~~~~~~~~~~
+
+The bench of metal revision 2 is the released testbench with a patch kept
+beside the RTL patch in ``eco/``, and make applies both to the same copy. It
+keeps the twelve runs and their names. The model expects the revision's
+drain_poison for every drained line in every run, and CNT_ECC counts that
+stop at 0xFFFF at every register read. Three revision 1 expectations are
+changed in the patch: the ID constant, the poison of a line with a stored
+error, and the 16-bit wrap of CNT_ECC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour of revision 2
+     - checked by
+   * - ID reads 0x0B15_E002, with block identifier 0x0B15_E00 and METAL_REV 2
+     - test=registers (both fields), and the model at every ID read of every
+       run
+   * - a line with a double-bit error leaves with drain_poison and
+       drain_ecc_uncorrectable set
+     - test=ecc: a double error in one word's data bits, in data and check
+       bits, and beside a corrected word, each logged clean, and one logged
+       poisoned. The model also expects it for the ECC_INJECT DOUBLE lines and
+       the stored-bit sweep.
+   * - a line with a metadata parity error leaves with drain_poison and
+       drain_meta_error set
+     - test=ecc: one flipped stored bit in the address, host, epoch and parity
+       fields of a clean line, and beside a corrected and a double error. The
+       sweep flips each of the 64 metadata bits once.
+   * - a poisoned line whose stored poison bit flips still leaves poisoned
+     - test=ecc: the stored poison bit flipped in a line logged poisoned, and
+       in a line logged clean
+   * - a line with only corrected errors, or none, leaves with its logged
+       poison
+     - test=ecc: a clean line and lines with one corrected data or check bit,
+       each logged clean and logged poisoned
+   * - each ECC count rises by exactly the lines drained with its error, and
+       CNT_LOGGED and CNT_DRAINED by every line
+     - test=ecc, over the sweep and the lines above. The bench can't reach
+       0xFFFF, which needs 65,535 error lines.
+
+In test=ecc the 18 lines with chosen errors and poison are logged after the
+sweep has drained. Their flags are recorded at the drain port and compared
+with the table above apart from the model, so that a fault shared by the
+model and the RTL can't hide them. On the released RTL ten of them fail.
+
 Checks of our own
 ~~~~~~~~~~~~~~~~~
 
