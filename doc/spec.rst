@@ -1585,11 +1585,30 @@ error, and the 16-bit wrap of CNT_ECC.
        CNT_LOGGED and CNT_DRAINED by every line
      - test=ecc, over the sweep and the lines above. The bench can't reach
        0xFFFF, which needs 65,535 error lines.
+   * - each ECC count stops at 0xFFFF, exactly from 0xFFFE, while the other
+       count and the seven event counters go on, and rst_core_n clears them
+     - the counter unit bench
+   * - the seven event counters still wrap
+     - the counter unit bench, from a preset value
 
 In test=ecc the 18 lines with chosen errors and poison are logged after the
 sweep has drained. Their flags are recorded at the drain port and compared
 with the table above apart from the model, so that a fault shared by the
 model and the RTL can't hide them. On the released RTL ten of them fail.
+
+The counter unit bench (``make counters-bench``) runs bise_counters of the
+patched copy alone in the four-state simulator, with the kit's clock gate
+model, and compares all nine counters with a reference in every cycle. The
+ECC events come from a toggle on clk_mem edges, so the drain gives at most one
+every two core cycles. At that rate each ECC count is driven to 0xFFFE, then
+across to 0xFFFF and through 300 more events, while the other count takes
+every fourth event or every event and the event counters take random events
+in every cycle. The same is repeated with back-to-back events, which the
+design never gives, and a reset must then clear every count, saturated ones
+included. An event counter can't reach 2^32 in a bench, so each is forced to
+0xFFFF_FFFC and counted across the wrap. The bench takes about 340,000 cycles,
+a few seconds. ``COUNTERS_RTL`` names another RTL folder, and the released
+RTL fails it at the 65,536th corrected event.
 
 Checks of our own
 ~~~~~~~~~~~~~~~~~
