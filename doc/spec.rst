@@ -1610,6 +1610,27 @@ included. An event counter can't reach 2^32 in a bench, so each is forced to
 a few seconds. ``COUNTERS_RTL`` names another RTL folder, and the released
 RTL fails it at the 65,536th corrected event.
 
+The sign-off mutants are drawn at random over the whole design, so they
+seldom land on the few changed lines. We therefore keep a hand-listed
+mutant check of those lines (``make metal-rev2-mutants``). Each mutant is
+made in its own copy of the patched RTL, and every one must be caught, while
+the unchanged copy must pass every check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants
+     - run
+   * - the ECC count enable without "& ~saturated", with it inverted, and
+       with OR for AND; the all-ones detection stuck at 0 and at 1, made at
+       0xFFFE, and without bit 15
+     - the counter unit bench
+   * - drain_poison without each of its three terms, as logged alone, and
+       with the two flags ANDed
+     - test=ecc in the four-state simulator
+   * - METAL_REV 1
+     - test=registers in the four-state simulator
+
 Checks of our own
 ~~~~~~~~~~~~~~~~~
 
