@@ -1544,6 +1544,93 @@ listed under Counterexamples as bench cases. The testbench also runs
 on the synthesized and the final netlists, from random start states and from
 all ones, and the resets are tested there from those starts.
 
+Revision 2 checks
+~~~~~~~~~~~~~~~~~
+
+The bench of metal revision 2 is the released testbench with a patch kept
+beside the RTL patch in ``eco/``, and make applies both to the same copy. It
+keeps the twelve runs and their names. The model expects the revision's
+drain_poison for every drained line in every run, and CNT_ECC counts that
+stop at 0xFFFF at every register read. Three revision 1 expectations are
+changed in the patch: the ID constant, the poison of a line with a stored
+error, and the 16-bit wrap of CNT_ECC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour of revision 2
+     - checked by
+   * - ID reads 0x0B15_E002, with block identifier 0x0B15_E00 and METAL_REV 2
+     - test=registers (both fields), and the model at every ID read of every
+       run
+   * - a line with a double-bit error leaves with drain_poison and
+       drain_ecc_uncorrectable set
+     - test=ecc: a double error in one word's data bits, in data and check
+       bits, and beside a corrected word, each logged clean, and one logged
+       poisoned. The model also expects it for the ECC_INJECT DOUBLE lines and
+       the stored-bit sweep.
+   * - a line with a metadata parity error leaves with drain_poison and
+       drain_meta_error set
+     - test=ecc: one flipped stored bit in the address, host, epoch and parity
+       fields of a clean line, and beside a corrected and a double error. The
+       sweep flips each of the 64 metadata bits once.
+   * - a poisoned line whose stored poison bit flips still leaves poisoned
+     - test=ecc: the stored poison bit flipped in a line logged poisoned, and
+       in a line logged clean
+   * - a line with only corrected errors, or none, leaves with its logged
+       poison
+     - test=ecc: a clean line and lines with one corrected data or check bit,
+       each logged clean and logged poisoned
+   * - each ECC count rises by exactly the lines drained with its error, and
+       CNT_LOGGED and CNT_DRAINED by every line
+     - test=ecc, over the sweep and the lines above. The bench can't reach
+       0xFFFF, which needs 65,535 error lines.
+   * - each ECC count stops at 0xFFFF, exactly from 0xFFFE, while the other
+       count and the seven event counters go on, and rst_core_n clears them
+     - the counter unit bench
+   * - the seven event counters still wrap
+     - the counter unit bench, from a preset value
+
+In test=ecc the 18 lines with chosen errors and poison are logged after the
+sweep has drained. Their flags are recorded at the drain port and compared
+with the table above apart from the model, so that a fault shared by the
+model and the RTL can't hide them. On the released RTL ten of them fail.
+
+The counter unit bench (``make counters-bench``) runs bise_counters of the
+patched copy alone in the four-state simulator, with the kit's clock gate
+model, and compares all nine counters with a reference in every cycle. The
+ECC events come from a toggle on clk_mem edges, so the drain gives at most one
+every two core cycles. At that rate each ECC count is driven to 0xFFFE, then
+across to 0xFFFF and through 300 more events, while the other count takes
+every fourth event or every event and the event counters take random events
+in every cycle. The same is repeated with back-to-back events, which the
+design never gives, and a reset must then clear every count, saturated ones
+included. An event counter can't reach 2^32 in a bench, so each is forced to
+0xFFFF_FFFC and counted across the wrap. The bench takes about 340,000 cycles,
+a few seconds. ``COUNTERS_RTL`` names another RTL folder, and the released
+RTL fails it at the 65,536th corrected event.
+
+The sign-off mutants are drawn at random over the whole design, so they
+seldom land on the few changed lines. We therefore keep a hand-listed
+mutant check of those lines (``make metal-rev2-mutants``). Each mutant is
+made in its own copy of the patched RTL, and every one must be caught, while
+the unchanged copy must pass every check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants
+     - run
+   * - the ECC count enable without "& ~saturated", with it inverted, and
+       with OR for AND; the all-ones detection stuck at 0 and at 1, made at
+       0xFFFE, and without bit 15
+     - the counter unit bench
+   * - drain_poison without each of its three terms, as logged alone, and
+       with the two flags ANDed
+     - test=ecc in the four-state simulator
+   * - METAL_REV 1
+     - test=registers in the four-state simulator
+
 Checks of our own
 ~~~~~~~~~~~~~~~~~
 
