@@ -29,6 +29,8 @@ equivalence: $(EQ_DIR)/pass
 model:
 	$(MAKE) -C model
 include $(wildcard scripts/checks.mk)
+include tests/counters/counters.mk
+include tests/metal_rev2/mutants.mk
 
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command on the sources, the flow through placement, the equivalence of
@@ -38,7 +40,8 @@ CI_DIR ?= $(BUILD)/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: check check-function check-early check-equivalence check-spares
-check: check-function bench-4state place check-equivalence check-early check-floorplan dft-checks check-spares
+check: check-function counters-bench metal-rev2-mutants bench-4state place check-equivalence check-early check-floorplan \
+    dft-checks check-spares
 	@echo "CHECK PASS"
 
 # Coverage and mutants once a revision, at 800 MHz; the 1 GHz grade runs the same bench at its own clk_core

@@ -118,6 +118,7 @@ metal-rev2-checks: metal-rev2-build
 	$(REV2_MAKE) dft-checks DFT_DB=$(REV2_PNR_DIR)/9_metal.odb || status=1; \
 	$(REV2_MAKE) bench-4state BENCH4_GRADES="design_metal_rev2.json design_metal_rev2_1ghz.json" || status=1; \
 	$(MAKE) --no-print-directory metal-rev2-hold || status=1; \
+	$(MAKE) --no-print-directory counters-bench metal-rev2-mutants || status=1; \
 	exit $$status
 
 # SIGN-OFF AND HAND-OFF
