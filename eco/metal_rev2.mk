@@ -66,7 +66,7 @@ $(REV2_PNR_DIR)/9_metal.odb: $(REV2_PNR_DIR)/metal.sha256
 REV2_MAKE = $(MAKE) --no-print-directory REV2_SUBMAKE=1 PNR_DIR=$(REV2_PNR_DIR) FINAL_DB=$(REV2_PNR_DIR)/9_metal.odb \
     ROUTE_MARKER_REPORTS=$(REV2_PNR_DIR)/reports/metal_route_drc.rpt DFT_DIR=$(REV2_DIR)/dft \
     DFT_CHAIN_REPORT=$(BASE_PNR_DIR)/reports/scan_chains.txt HOLD_STAGE_DIR=$(BASE_PNR_DIR) \
-    RTL_LIST=$(REV2_SRC)/files.f
+    RTL_LIST=$(REV2_SRC)/files.f XCHECK_PLUSARGS=+identifier=0B15E002
 REV2_HANDOFF = $(MAKE) --no-print-directory REV2_SUBMAKE=1 HANDOFF_DIR=$(BUILD)/handoff_metal_rev2 \
     HANDOFF_DB=$(REV2_PNR_DIR)/9_metal.odb HANDOFF_GDS=$(REV2_PNR_DIR)/$(TOP).gds VIEWS_DIR=views/metal_rev2
 
@@ -105,8 +105,8 @@ metal-rev2-views-update: metal-rev2-build
 metal-rev2-hold: $(REV2_PNR_DIR)/9_metal.odb
 	$(MAKE) --no-print-directory $(BASE_PNR_DIR)/reports/hold_cells.txt
 	$(REV2_MAKE) $(REV2_PNR_DIR)/reports/hold_cells.txt
-	grep -v "^#" $(BASE_PNR_DIR)/reports/hold_cells.txt > $(REV2_PNR_DIR)/reports/hold_cells_base.txt
-	grep -v "^#" $(REV2_PNR_DIR)/reports/hold_cells.txt > $(REV2_PNR_DIR)/reports/hold_cells_rev2.txt
+	grep -v "^#" $(BASE_PNR_DIR)/reports/hold_cells.txt | sort > $(REV2_PNR_DIR)/reports/hold_cells_base.txt
+	grep -v "^#" $(REV2_PNR_DIR)/reports/hold_cells.txt | sort > $(REV2_PNR_DIR)/reports/hold_cells_rev2.txt
 	@if cmp -s $(REV2_PNR_DIR)/reports/hold_cells_base.txt $(REV2_PNR_DIR)/reports/hold_cells_rev2.txt; \
 	then echo "hold cells: PASS, the same as the base layout's"; \
 	else diff $(REV2_PNR_DIR)/reports/hold_cells_base.txt $(REV2_PNR_DIR)/reports/hold_cells_rev2.txt; \

@@ -45,14 +45,15 @@ scan-shift:
 	    --status $$status --report $(DFT_DIR)/scan_shift.txt
 
 # FOUR-STATE RESET CHECK
-# XCHECK_DESIGN=rtl runs the same bench on the RTL.
+# XCHECK_DESIGN=rtl runs the same bench on the RTL. A metal revision gives its ID in XCHECK_PLUSARGS.
+XCHECK_PLUSARGS ?=
 xcheck:
 	$(if $(value SIM_NETLIST_RUN),,@echo "FAIL: no simulator command (tools/sim.mk)"; exit 1)
 	$(if $(filter $(DFT_DB_NETLIST),$(XCHECK_DESIGN)),$(write_netlist))
 	$(PYTHON) scripts/xcheck.py prepare --design $(XCHECK_DESIGN) --rtl-list $(RTL_LIST) \
 	    --cell-models $(CELL_MODEL_DIR) --macro-models $(MACRO_MODELS) --testbench scripts/xcheck_tb.sv \
 	    --out $(DFT_DIR)/xcheck
-	status=0; $(call SIM_NETLIST_RUN,xcheck_tb,$(DFT_DIR)/xcheck/files.f,$(DFT_DIR)/xcheck/sim.log,) \
+	status=0; $(call SIM_NETLIST_RUN,xcheck_tb,$(DFT_DIR)/xcheck/files.f,$(DFT_DIR)/xcheck/sim.log,$(XCHECK_PLUSARGS)) \
 	    || status=$$?; \
 	$(PYTHON) scripts/xcheck.py report --design $(XCHECK_DESIGN) --log $(DFT_DIR)/xcheck/sim.log \
 	    --status $$status --report $(DFT_DIR)/xcheck.txt

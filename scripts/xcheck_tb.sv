@@ -200,6 +200,8 @@ module xcheck_tb;
 
   // SEQUENCE
   logic [31:0] identifier;
+  logic [31:0] expected_identifier = 32'h0B15_E001;  // +identifier=HEX for a metal revision
+  initial void'($value$plusargs("identifier=%h", expected_identifier));
   int failures = 0;
 
   initial begin
@@ -238,7 +240,7 @@ module xcheck_tb;
         failures++;
       end
     end
-    if (identifier !== 32'h0B15_E001) begin
+    if (identifier !== expected_identifier) begin
       $display("wrong ID read %h", identifier);
       failures++;
     end
