@@ -557,7 +557,7 @@ itself.
        996.2 ps and the enable is required at 1,191.9 ps, so the detection
        is not registered and needs no spacing assertion.
      - setup at SS in both grades on the revision 2 layout, equivalence of
-       the revision's netlist with the patched RTL, metal_01, signoff_09
+       the revision's netlist with the patched RTL, metal_01, release_2_3
    * - M2
      - The tie pairs lie within about 30 um of the root clock mux, the
        divider gates and the M6/M7 trunks. An incremental route moves
@@ -569,7 +569,7 @@ itself.
        are spliced into the patched DEF. The configurations hold
        nets_rerouted to the changed-net count.
      - [frozen] nets_rerouted and the clock report on the revision 2 layout,
-       signoff_09
+       release_2_3
    * - M3
      - Moving METAL_REV bit 0 from its TIEHI to its TIELO removes a V1 via
        on one M1 pin and adds one on the other, each with its own M1

@@ -380,3 +380,21 @@ bounding box.
      - 0
      - 1,734 (notch only)
      - 16,932 / 53.0 %
+   * - bench_2_3
+     - d3a415d
+     - function checks of metal revision 2 on the patched copy: 12 of 12 runs at both grades, coverage 100 % / 99.4 %, mutants 30 of 30 and 20 of 20, counter unit bench and 13 own mutants of the changed lines caught
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff_09
+     - 7b0c01c
+     - whole sign-off of bise_metal_rev2_1ghz before the bench patch: frozen (after the layers fix), equiv, rtl, slack, DRC and LVS pass; bench-dependent checks fail on the released bench, as expected
+     - +72.8 (1 GHz)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 1,734 (notch only)
+     - 16,932 / 53.0 %
