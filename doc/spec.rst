@@ -66,6 +66,11 @@ the period or scale with it. Every other target holds at both grades.
      - every placed register and logic cell within 20 um (Manhattan) of a
        spare group, about 1 to 2% of cell area (see "Spare cells and metal
        revision")
+   * - metal revision 2
+     - every target above at both grades on the revised layout, with no cell
+       added, removed, moved or resized, no wire moved but those of the
+       changed nets, the clock tree and the hold cells of the base layout,
+       and no mask changed below M1 (see "Metal revision 2")
 
 The port budgets are in the section on sizes and margins below.
 
