@@ -49,3 +49,53 @@ bise_1ghz,setup_slack_ns,0.072242
 bise_1ghz,synth_cells,44163
 bise_1ghz,timed_endpoints,55674
 bise_1ghz,wire_length_um,691931
+bise_metal_rev2,bench_bisnp_per_cycle,1
+bise_metal_rev2,bench_cycles,3280
+bise_metal_rev2,bench_drain_lines_per_mem_cycle,1
+bise_metal_rev2,bench_host16ns_bisnp_formula,1
+bise_metal_rev2,bench_host16ns_bisnp_per_cycle,1
+bise_metal_rev2,bench_host16ns_reply_cycles,13
+bise_metal_rev2,bench_host20ns_bisnp_formula,1
+bise_metal_rev2,bench_host20ns_bisnp_per_cycle,1
+bise_metal_rev2,bench_host20ns_reply_cycles,16
+bise_metal_rev2,bench_host_reply_cycles,12
+bise_metal_rev2,bench_snoop_filter_cycles,3
+bise_metal_rev2,bench_writebacks_per_cycle,0.5
+bise_metal_rev2,cell_area_um2,9471.53
+bise_metal_rev2,core_area_um2,32214.4
+bise_metal_rev2,die_area_um2,32995.3
+bise_metal_rev2,excepted_endpoints,16
+bise_metal_rev2,exceptions,10
+bise_metal_rev2,hold_slack_ns,0.007031
+bise_metal_rev2,max_delays_ns,11.25
+bise_metal_rev2,period_ns,1.25
+bise_metal_rev2,power_mw,68.9586
+bise_metal_rev2,setup_slack_ns,0.202824
+bise_metal_rev2,synth_cells,44421
+bise_metal_rev2,timed_endpoints,55674
+bise_metal_rev2,wire_length_um,692097
+bise_metal_rev2_1ghz,bench_bisnp_per_cycle,1
+bise_metal_rev2_1ghz,bench_cycles,3280
+bise_metal_rev2_1ghz,bench_drain_lines_per_mem_cycle,1
+bise_metal_rev2_1ghz,bench_host16ns_bisnp_formula,1
+bise_metal_rev2_1ghz,bench_host16ns_bisnp_per_cycle,1
+bise_metal_rev2_1ghz,bench_host16ns_reply_cycles,16
+bise_metal_rev2_1ghz,bench_host20ns_bisnp_formula,0.941
+bise_metal_rev2_1ghz,bench_host20ns_bisnp_per_cycle,0.942
+bise_metal_rev2_1ghz,bench_host20ns_reply_cycles,20
+bise_metal_rev2_1ghz,bench_host_reply_cycles,12
+bise_metal_rev2_1ghz,bench_snoop_filter_cycles,3
+bise_metal_rev2_1ghz,bench_writebacks_per_cycle,0.5
+bise_metal_rev2_1ghz,cell_area_um2,9471.53
+bise_metal_rev2_1ghz,core_area_um2,32214.4
+bise_metal_rev2_1ghz,die_area_um2,32995.3
+bise_metal_rev2_1ghz,excepted_endpoints,16
+bise_metal_rev2_1ghz,exceptions,10
+bise_metal_rev2_1ghz,hold_slack_ns,0.007031
+bise_metal_rev2_1ghz,max_delays_ns,11
+bise_metal_rev2_1ghz,period_ns,1
+bise_metal_rev2_1ghz,power_mw,85.9008
+bise_metal_rev2_1ghz,setup_slack_ns,0.072824
+bise_metal_rev2_1ghz,synth_cells,44421
+bise_metal_rev2_1ghz,timed_endpoints,55674
+bise_metal_rev2_1ghz,wire_length_um,692097
