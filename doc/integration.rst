@@ -487,6 +487,31 @@ two revisions layer by layer (``build/handoff_metal_rev2/bise_masks.txt``):
    * - V7, M8, V8, M9 and the pad layer
      - unchanged
 
+Revision 2 keeps revision 1's figures, as the release run release_2_3
+measured them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision 1, 800 MHz / 1 GHz
+     - revision 2, 800 MHz / 1 GHz
+   * - setup at SS, func
+     - +202.2 / +72.2 ps
+     - +202.8 / +72.8 ps
+   * - hold at FF, func / shift
+     - +7.2 / +7.7 ps
+     - +7.0 / +7.7 ps
+   * - clk_core insertion SS / FF, skew, crossing pairs at SS
+     - 331.1 / 206.4 ps, 33.4 ps, 29.2 ps
+     - the same
+   * - static IR drop, VDD
+     - 1.16 / 1.44 %
+     - the same
+   * - power on the workload, TT
+     - 68.96 / 85.90 mW
+     - the same (under 0.001 mW more)
+
 The views of revision 2 (GDS, netlist, SPEF, timing models, standalone SDCs
 and the spare map) are built beside the base ones in
 ``build/handoff_metal_rev2``, and the LEF, Liberty and spare map are
