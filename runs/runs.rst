@@ -398,3 +398,21 @@ bounding box.
      - 0
      - 1,734 (notch only)
      - 16,932 / 53.0 %
+   * - signoff_10
+     - 4a5d048
+     - record run of all four configurations from a clean checkout, SIGNOFF PASS for bise, bise_1ghz, bise_metal_rev2 and bise_metal_rev2_1ghz, own checks of both revisions and hand-off pass (after a refused first release run with --record)
+     - +72.8 / +202.8 (rev. 2), +72.2 / +202.2 (rev. 1)
+     - 0
+     - +7.0 (rev. 2, FF), +7.2 (rev. 1)
+     - 0
+     - 1,734 (notch only)
+     - 16,932 / 53.0 %
+   * - release_2_3
+     - eda7f2f
+     - release run from a clean checkout with the release bars, SIGNOFF PASS for all four configurations, own checks of both revisions and hand-off pass
+     - +72.8 / +202.8 (rev. 2), +72.2 / +202.2 (rev. 1)
+     - 0
+     - +7.0 (rev. 2, FF), +7.2 (rev. 1)
+     - 0
+     - 1,734 (notch only)
+     - 16,932 / 53.0 %
