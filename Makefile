@@ -21,6 +21,7 @@ include tools/tools.mk
 include $(wildcard flow/flow.mk)
 include $(wildcard flow/handoff.mk)
 include $(wildcard eco/metal_rev2.mk)
+include $(wildcard parts/long_reach.mk)
 
 synth: $(SYN_NETLIST)
 
