@@ -590,3 +590,103 @@ itself.
        error, and the bench expects poison on a metadata-error line.
      - revision 2 bench runs with a stored poison bit flipped and with a
        double-bit error, bench_2_3
+
+Derivative bise_long_reach review
+---------------------------------
+
+bise_long_reach is a second part with CT_DEPTH 48 and a 64-entry hold queue,
+for hosts that answer within 32 ns, on new base layers with an outline and
+views of its own. Its plan was checked before the first run for faults in
+ordinary operation, at limits, errors and mode changes, and against the
+budgets. The recomputed figures held:
+
+- a 32 ns host at 1 GHz makes a loop of 11 + 3 + 32 = 46 cycles, within 48
+  entries;
+- the hold-cell bar scales to 2,750 x 14,947 / 13,328 = 3,084 at the planned
+  register count (3,157 at the 15,302 registers of the first synthesis);
+- with the notch held at its size the die comes to about 206 um wide and
+  35,700 um2, under the 38,000 um2 goal;
+- clk_core insertion grows by about 8 ps over the base's 331.1 ps.
+
+Each finding below was checked against the released RTL, bench, patches and
+flow scripts, and the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 4 34 24
+
+   * - 
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - D1
+     - The released bench keeps its fixed sizes when CT_DEPTH is 48.
+       test=full walks its 40-line region and waits for CT_DEPTH entries, so
+       it stops at cycle 3,000 before the fixed-time hosts run. test=release
+       offers 32 requests and waits for 64 held ones until its watchdog. No
+       run has a 32 ns host, so neither figure of the two locked rate goals
+       is ever printed.
+     - S
+     - The derivative's bench patch takes every fill and count from
+       CT_DEPTH and the hold-queue depth. test=full walks at least
+       CT_DEPTH + 8 lines and fills the table, test=release fills the
+       64-entry queue, and test=full gains a host of a fixed 32 ns.
+     - the derivative's twelve runs at both grades; goals
+       bench_host20ns_bisnp_per_cycle and bench_host32ns_bisnp_per_cycle;
+       mutants
+   * - D2
+     - Built on revision 2's patches, the derivative would read METAL_REV 2.
+       Making the part identifier or METAL_REV a parameter of the released
+       register block changes the lines that revision 2's patch replaces,
+       so that patch no longer applies without fuzz. The bench's fixed ID
+       then fails every run of the derivative.
+     - S
+     - The derivative's own RTL patch, applied after revision 2's, sets the
+       part identifier 0x0B15_E48 and METAL_REV 1, and its bench patch
+       expects 0x0B15_E481. rtl/ and revision 2's patches stay as they are.
+     - ID check of every run (test=registers and the model); the ID table
+       of *Burgasa-BISE interface*, "Metal revisions"
+   * - D3
+     - A wrapper top adds a level to every instance name (u_bise.u_clkrst
+       and so on). The clock definitions on the divider gates, the scan
+       exclusion of the clock and reset logic, the drain placement and our
+       own scripts then match nothing, clk_mem and clk_reg are never
+       defined, and CI stops on a constraint that matches nothing.
+     - S
+     - No wrapper. The derivative's RTL patch renames the top module to
+       bise_long_reach, so every instance name stays that of the base.
+     - CI's flow through global placement (unmatched constraints); sign-off
+       sdc and constrained checks of both configurations
+   * - D4
+     - Parametric edits of rtl/ and tb/ fail the lock in every
+       configuration from the first landing. A generate block around the
+       hold queue's pair renames its instances (g_bank[0].u_address), so
+       the base's routed DEF changes although its logic does not.
+     - S
+     - rtl/ and tb/ stay as released. The derivative is a copy in the build
+       folder with revision 2's patches and then its own applied without
+       fuzz, so the base cannot change.
+     - lock check; the base's routed DEF equal to release_2_3's; revision 2
+       rebuilt with the same 28 nets and masks
+   * - D5
+     - The floorplan stacks the fakeregfile_32x46 in one column. With four
+       of them the lowest lands at x 82.5 to 88.6 um, y 99.4 um, inside
+       bank D0 and the RwD rows above the banks.
+     - M
+     - Two columns of two in the upper arm, and the upper-arm check of the
+       outline's step 5 made with them, which may widen the die by up to
+       about 8 um.
+     - floorplan check in CI (legal macros, keep-outs); the derivative's
+       outline in the specification, "Derivative bise_long_reach"
+   * - D6
+     - The base's worst IR point is already at the hold queue, 1.44 %
+       (10.1 of 14 mV) at 1 GHz. Two more register files raise the upper
+       arm's macro power from 5.6 to 9.4 mW, which on the same straps
+       scales to about 12.5 to 16.8 mV.
+     - M
+     - The register-file grid is extended over the new columns, and static
+       IR drop is checked at the floorplan with the 1 GHz macro power before
+       placement.
+     - IR check at the floorplan; sign-off IR drop on the derivative at both
+       grades

@@ -5,7 +5,9 @@ The engine ``bise`` sits between the CXL link layer, the home agent, the
 device snoop filter, the DRAM controller front end and the management bus.
 This note gives every port and register, the rules of each transfer, and the
 outcome wherever two requests can meet on one address or resource. It is
-written so that a testbench can be built from it alone.
+written so that a testbench can be built from it alone. The derivative part
+``bise_long_reach`` has the same ports and rules, and "Metal revisions" lists
+where it differs.
 
 Line addresses are 46 bits (system address bits 51 to 6). Hosts are
 numbered 0 to 15. All widths below are in bits.
@@ -213,12 +215,13 @@ Rules:
   different lines is free.
 - **Release against a new request.** A new request to a line whose held
   requests are still being released hits the entry and is held behind them.
-- **Full hold queue.** With 32 requests held, m2s_req_ready stays low until
-  one is released. BIConflict, BIRsp and RwD are not affected. Ready falls
-  early enough that a request which hits always finds room, so it can be
-  low with up to two entries free (a request in its match cycle counts as
-  held). While the queue has room and ha_req_ready is high, m2s_req_ready
-  is never low in two cycles running.
+- **Full hold queue.** With the hold queue full (32 requests in bise, 64 in
+  bise_long_reach), m2s_req_ready stays low until one is released.
+  BIConflict, BIRsp and RwD are not affected. Ready falls early enough that
+  a request which hits always finds room, so it can be low with up to two
+  entries free (a request in its match cycle counts as held). While the
+  queue has room and ha_req_ready is high, m2s_req_ready is never low in
+  two cycles running.
 - **Held before the read.** The walker can enter a line up to a whole table
   ahead of its snoop-filter read while reads wait, so a request to a line
   whose read has not been sent yet may be held.
@@ -535,8 +538,8 @@ On clk_mem, timed against drain_clk, south edge, western half.
    * - drain_poison
      - out
      - 1
-     - poison as received (revision 1); the line can't be trusted
-       (revision 2, see "Metal revisions")
+     - poison as received (bise revision 1); the line can't be trusted
+       (bise revision 2 and bise_long_reach, see "Metal revisions")
    * - drain_data
      - out
      - 512
@@ -636,10 +639,12 @@ Register map
    * - 0x00
      - ID
      - RO
-     - 0x0B15_E001 (revision 1), 0x0B15_E002 (revision 2)
-     - bits 31:4 block identifier (0x0B15_E00), which software matches
-       alone; bits 3:0 METAL_REV, 1 in the base layers and changed only by
-       a metal revision
+     - 0x0B15_E001 (bise revision 1), 0x0B15_E002 (bise revision 2),
+       0x0B15_E481 (bise_long_reach)
+     - bits 31:4 block identifier, which names the part (0x0B15_E00 for
+       bise, 0x0B15_E48 for bise_long_reach) and which software matches
+       alone; bits 3:0 METAL_REV, 1 in each part's base layers and changed
+       only by a metal revision
    * - 0x04
      - CTRL
      - RW
@@ -720,7 +725,8 @@ Register map
      - RO
      - 0
      - bits 15:0 corrected lines, bits 31:16 uncorrectable lines; each
-       count wraps (revision 1) or stops at 0xFFFF (revision 2)
+       count wraps (bise revision 1) or stops at 0xFFFF (bise revision 2
+       and bise_long_reach)
 
 Bits 0 to 3 of STATUS are live, so STATUS reads 0x0000_0004 (LOG_EMPTY)
 after reset. LOG_EMPTY and LOG_FULL count the lines written to the log banks.
@@ -763,45 +769,91 @@ or n+2 is still logged, and one transferred at n+3 or later is not.
 Metal revisions
 ---------------
 
-The engine is built in metal revisions of one base-layer design. Software
-tells them apart by ID bits 3:0 (METAL_REV). Everything not named here is
-the same in both.
+The engine comes as two parts, each with base layers of its own: ``bise``
+and the derivative ``bise_long_reach``, which is built for hosts that answer
+a BISnp within 32 ns. A part is built in metal revisions of its base layers.
+Software tells the parts apart by ID bits 31:4 and the revisions of one part
+by bits 3:0 (METAL_REV).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - revision
+     - ID
+     - bits 31:4
+     - METAL_REV
+   * - bise
+     - 1
+     - 0x0B15_E001
+     - 0x0B15_E00
+     - 1
+   * - bise
+     - 2
+     - 0x0B15_E002
+     - 0x0B15_E00
+     - 2
+   * - bise_long_reach
+     - 1
+     - 0x0B15_E481
+     - 0x0B15_E48
+     - 1
+
+bise_long_reach carries the behaviour of bise revision 2 from its first
+layers. Everything that the next table does not name is the same in every
+part and revision, at every port.
 
 .. list-table::
    :header-rows: 1
 
    * - field
-     - revision 1
-     - revision 2
+     - bise revision 1
+     - bise revision 2
+     - bise_long_reach revision 1
    * - ID
      - 0x0B15_E001
      - 0x0B15_E002
+     - 0x0B15_E481
    * - CNT_ECC bits 15:0 (corrected lines)
      - counts every drained line with a corrected error and wraps from
        0xFFFF to 0
      - counts every such line up to 0xFFFF and then stays at 0xFFFF until
        rst_core_n
+     - as revision 2
    * - CNT_ECC bits 31:16 (uncorrectable lines)
      - counts every drained line with an uncorrectable error and wraps
      - counts up to 0xFFFF and stays there until rst_core_n
+     - as revision 2
    * - drain_poison
      - the poison bit as it was logged with the line
      - the logged poison bit OR drain_ecc_uncorrectable OR drain_meta_error
        of the same line
+     - as revision 2
    * - drain_ecc_corrected, drain_ecc_uncorrectable, drain_meta_error
      - as in the drain port table
+     - unchanged
      - unchanged
    * - the seven 32-bit event counters
      - wrap
      - unchanged, they still wrap
+     - unchanged, they still wrap
+   * - hold queue depth (the rule "Full hold queue" of M2S Req)
+     - 32
+     - 32
+     - 64
+   * - conflict-table and tracker entries (lines under back-invalidate at
+       once, BITag indices in use)
+     - 32 (indices 0 to 31)
+     - 32 (indices 0 to 31)
+     - 48 (indices 0 to 47)
 
-In revision 2 the two ECC counts are independent. One count at 0xFFFF
-neither stops nor changes the other, and the event counters (CNT_DRAINED
-among them) go on counting every line. A count at 0xFFFF means 65,535 or
+Where the counts stop, the two ECC counts are independent. One count at
+0xFFFF neither stops nor changes the other, and the event counters
+(CNT_DRAINED among them) go on counting every line. A count at 0xFFFF means 65,535 or
 more lines, so software reads it as a lower bound.
 
-In revision 2 a line is drained with drain_poison set whenever its data or
-its stored metadata can't be trusted:
+In bise revision 2 and in bise_long_reach a line is drained with
+drain_poison set whenever its data or its stored metadata can't be trusted:
 
 - a line that was logged poisoned (the MemWr carried poison);
 - a line with a double-bit error in any 64-bit word

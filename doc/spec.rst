@@ -18,7 +18,9 @@ controller front end. The ports and registers are specified in the document
 The block is one flat level. Its top module is ``bise``, built in ASAP7 with
 about 52,000 placed cells and nine SRAM macros, and binned at two speed
 grades, 800 MHz and 1 GHz. Its one sizing parameter is ``CT_DEPTH``, the
-number of conflict-table entries (32 planned, 16 to 48 allowed).
+number of conflict-table entries (32 planned, 16 to 48 allowed). A derivative
+part, ``bise_long_reach``, is built from the same sources with CT_DEPTH 48
+and a 64-entry hold queue (see "Derivative bise_long_reach").
 
 Targets
 -------
@@ -71,6 +73,13 @@ the period or scale with it. Every other target holds at both grades.
        added, removed, moved or resized, no wire moved but those of the
        changed nets, the clock tree and the hold cells of the base layout,
        and no mask changed below M1 (see "Metal revision 2")
+   * - bise_long_reach
+     - every target of the base layout above, at both grades on its own
+       layout, with these changes: cells at most 120,000 (about 60,000
+       placed before the clock tree), at most 3,157 cells for hold, die
+       area at most 38,000 um2 (outline 207.630 x 173.340 um, 35,990.6 um2), and
+       one BISnp per cycle with a host of a fixed 20 ns and at least 0.99
+       with one of 32 ns (see "Derivative bise_long_reach")
 
 The port budgets are in the section on sizes and margins below.
 
@@ -1271,6 +1280,302 @@ edge, the notch's south edge, uses about one track in five or six. Drawn beside 
 upper arm alone, the ha, sf and reg pins would need about 18 pins per um,
 which is why they are spread along the whole west edge.
 
+Derivative bise_long_reach
+--------------------------
+
+bise_long_reach is a second part built from the same sources as ``bise``,
+for hosts that answer a BISnp within 32 ns. It has CT_DEPTH 48 and a
+64-entry hold queue, new base layers, an outline of its own and its own
+views, and it is signed off at both grades. The base part stays exactly as
+released. In every respect that this section does not name, the derivative
+follows the rest of this specification.
+
+With CT_DEPTH 32 the base keeps one BISnp per cycle only while the host
+answers within 18 cycles, which is 18 ns at 1 GHz. A host that answers in a
+fixed 20 ns takes 20 cycles at 1 GHz, the loop becomes 34 cycles and the
+rate drops to 32/34. test=full of the release run release_2_3 measures 0.942
+BISnp per cycle for that host (formula 0.941).
+
+Sizing and rate
+~~~~~~~~~~~~~~~
+
+We size the table with the formula of "Conflict-table depth"::
+
+    rate = min(1, CT_DEPTH / (11 + S + H)),  H = ceil(T / period)
+
+At the testbench's snoop filter (S = 3) the loop is 14 + H cycles. A 32 ns
+host takes 32 cycles at 1 GHz and 26 at 800 MHz, which gives loops of 46 and
+40. CT_DEPTH 48, the top of the range that the design accepts, covers both,
+with two entries to spare at 1 GHz and eight at 800 MHz. The derivative keeps
+the full rate for hosts that answer within 34 cycles, 34 ns at 1 GHz and
+42.5 ns at 800 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - host
+     - H (cycles)
+     - loop
+     - rate, bise (CT_DEPTH 32)
+     - rate, bise_long_reach (CT_DEPTH 48)
+   * - 800 MHz
+     - testbench, 12 cycles
+     - 12
+     - 26
+     - 1
+     - 1
+   * -
+     - 16 ns
+     - 13
+     - 27
+     - 1
+     - 1
+   * -
+     - 20 ns
+     - 16
+     - 30
+     - 1
+     - 1
+   * -
+     - 32 ns
+     - 26
+     - 40
+     - 0.800
+     - 1
+   * - 1 GHz
+     - testbench, 12 cycles
+     - 12
+     - 26
+     - 1
+     - 1
+   * -
+     - 16 ns
+     - 16
+     - 30
+     - 1
+     - 1
+   * -
+     - 20 ns
+     - 20
+     - 34
+     - 0.941
+     - 1
+   * -
+     - 32 ns
+     - 32
+     - 46
+     - 0.696
+     - 1
+
+The tolerance of "Conflict-table depth" stays, so a measured rate is a
+fault only when it is more than 0.01 below the formula. The tracker has
+CT_DEPTH entries, and its fakeregfile_64x64 already holds 64 pending lines,
+so rows 48 to 63 are never used. The BITag keeps its 6-bit index and 10-bit
+generation. The log, its six banks and the drain do not change.
+
+Hold queue depth
+~~~~~~~~~~~~~~~~
+
+By the rule of "Hold queue", the queue must take every request that can
+arrive in one loop at the link's peak of one request per cycle, with some
+to spare. A loop of up to 46 cycles needs more than the 32 rows of
+one fakeregfile_32x46, so the derivative has two banks of the base's pair,
+64 entries in four fakeregfile_32x46. That leaves 18 entries to spare at
+1 GHz with a 32 ns host, and 24 at 800 MHz.
+
+Bank 0 keeps the instances ``u_address`` and ``u_fields``, and bank 1 adds
+``u_address_high`` and ``u_fields_high``. The list links and entry indices
+widen from 5 to 6 bits and the count from 6 to 7 bits. The request path's
+room test compares against 63 instead of 31, so m2s_req_ready still falls
+early enough that a request which hits always finds room.
+
+A full queue stalls only m2s_req_ready. BIConflict, BIRsp and RwD have
+channels of their own and go on, so a full queue can neither hold back the
+answers that retire lines nor the writebacks that the log takes.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The table of "Size" gives 51,047 synthesized cells and 14,947 registers
+at CT_DEPTH 48 with a 32-entry queue. The second bank's list flops
+and their logic add about 500 cells, so we plan about 52,000 synthesized
+cells and about 60,000 placed before the clock tree. The locked limit is
+120,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - planned
+     - measured at the derivative's first synthesis
+   * - synthesized cells
+     - about 52,000
+     - 52,066
+   * - registers
+     - 14,947 and the second bank's list flops
+     - 15,302
+   * - standard-cell area
+     - about 8,400 um2
+     - 8,499.3 um2
+   * - SRAM macros
+     - 11, 7,665 um2
+     - 11, 7,665 um2
+
+The second bank added 1,019 cells and 355 registers to the table's figures
+at CT_DEPTH 48, about twice the estimate, mostly its list links and the
+wider allocation. Hold cells stay within the base's bar of 2,750 scaled by
+the registers of the first synthesis against the base's: 2,750 x 15,302 /
+13,328 = 3,157.
+
+Outline
+~~~~~~~
+
+The notch is the link-layer partition's, so it keeps its 90.180 x 51.030 um.
+The units that grow (the conflict table, the tracker and the hold queue) sit
+in the upper arm against the notch's west edge, so the die is made wider and
+its height stays 173.340 um. We run the five steps of "Floorplan" with the
+notch and the height held:
+
+1. A = (A_cells + A_macros) / 0.53, where A_macros is 7,665 um2, the base's
+   7,461 um2 and two more 6.08 x 16.8 um register files. With the first
+   synthesis (8,499.3 um2 of cells), A = 30,499 um2.
+2. The south arm keeps its height, so the die height stays 173.340 um.
+3. The notch stays at 90.180 x 51.030 um and is not scaled with the width.
+4. W follows from A with the height and the notch held,
+   A = (W - 2m)(173.340 - 2m) - 90.180 x 51.030 with the core margin
+   m = 1.08 um, so W = 207.21 um.
+5. We check that the upper arm (W - 90.180 um wide) holds the conflict
+   table, the tracker and the four hold-queue macros in two columns of two,
+   and that the bank row and every edge hold what they held in the base.
+   This check could have widened the die by up to about 8 um. The upper arm
+   is 117.45 um wide, which holds the two columns, and the check needs no
+   more width. W is then rounded up to 207.630 um, the next multiple of
+   1.728 um, the least step that keeps the moved notch pins on the M5 and
+   M7 tracks and the rows on the site grid.
+
+Before synthesis the steps give about 206 um and 35,700 um2 of bounding box,
+and 8 um more would give about 37,100 um2, under the locked goal of 38,000
+um2. The derivative's outline is 207.630 x 173.340 um (35,990.6 um2), at a
+starting utilization of 52.9 %, and the flow takes it as a stated number, as
+it does for the base.
+
+Macros, pins and grid
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has 11 macros. The six log banks keep their five columns in
+the south arm. The fakeregfile_64x64 and the four fakeregfile_32x46 sit in
+the upper arm against the notch, with the register files in two columns of
+two. Stacked in one column, as the base stacks its pair, the lowest of four
+would land at x 82.5 to 88.6 um, y 99.4 um, inside bank D0 and the RwD rows
+above it, so both columns stay clear of D0 and the RwD rows.
+
+Every pin stays on its edge and in its order:
+
+- The notch-edge pins keep their places relative to the notch's corner, so
+  they move east with the width.
+- The west-edge pins keep their places, because the height does not change.
+- The drain pins and drain_clk keep their places measured from the
+  south-west corner.
+
+No edge gets shorter and no edge gets more pins, so the densities of "Pins
+per edge" hold. Because the clock pins, the divider gates and the drain keep
+their places, the divided trees keep their reach from the gates.
+
+The register-file grid of the north arm (M5 every 1.35 um, M6 and M7 every
+2.7 um, tied to the core's M8) is extended over the new columns. The base's
+worst IR point is already at the hold queue, 1.44 % (10.1 of 14 mV) at
+1 GHz. The two added register files raise the upper arm's macro power from
+5.625 to 9.375 mW at 1 GHz (4.5 to 7.5 mW at 800 MHz), and on the base's
+straps that would scale the drop to about 12.5 to 16.8 mV. Static IR drop is
+therefore checked at the floorplan, before placement, with the 1 GHz macro
+power of the table in "IR drop" (35.625 mW for the 11 macros, 28.5 mW at
+800 MHz), against the 2 % limit.
+
+Clock and timing budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+As in the base, one layout serves both grades. It is closed at 1 GHz and
+signed off under the configuration of each grade. Three budgets grow with
+the derivative:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - base at SS
+     - derivative
+     - limit
+   * - clk_core insertion
+     - 331.1 ps
+     - the far sinks about 12 um further, about 8 ps more
+     - 350 ps
+   * - match cycle at 1 GHz
+     - the layout's worst path keeps +72.8 ps (revision 2, +72.2 ps in
+       revision 1)
+     - the 46-bit broadcast and the OR of the hits over 48 entries instead
+       of 32
+     - setup slack >= 0
+   * - RwD hop to the ha_rwd registers
+     - about 270 um, about 300 ps
+     - about 12 um longer
+     - setup slack >= 0
+
+The decision stays in one cycle, so the request latency of four cycles
+holds. Where a budget is missed, the levers are used in this order:
+
+1. placement of the conflict table against the notch;
+2. broadcast registers duplicated per group of entries, a change of the
+   derivative's own RTL patch;
+3. Vt choice within the 28 % SLVT share;
+4. the clock tree's trunks.
+
+The layout otherwise follows the base's rules: scan chains ordered by clock
+leaf, spare groups on the 20 um reach lattice with ungated clocks and tie
+pairs, one delay cell per short SRAM input, hold repair only where the
+margin is missed, and a scripted ECO stage for the last fixes. One flow
+builds both parts from settings of each part (outline, pins, macro count
+and places, grid), and a change to the flow scripts must leave the base's
+routed DEF equal to release_2_3's.
+
+Behaviour and sources
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries metal revision 2's behaviour in its RTL: each ECC
+count stops at 0xFFFF, and drain_poison is the logged poison OR the line's
+uncorrectable flag OR its metadata parity error. New base layers have no
+reason to keep a fault that metal already mends in the base. ID bits 31:4
+hold the part identifier 0x0B15_E48 and METAL_REV is 1 in the derivative's
+first layers, so ID reads 0x0B15_E481, from tie-cell pairs as in the base.
+*Burgasa-BISE interface*, "Metal revisions", gives the behaviour of each
+part and revision. Everything else at the ports is the base's.
+
+rtl/ and tb/ stay equal to the lock, so make still rebuilds the base
+database and metal revision 2 on it. The derivative is a copy of rtl/ and
+tb/ in the build folder, to which make applies revision 2's patches from
+``eco/`` and then the derivative's own patches
+(``parts/long_reach/rtl.patch`` and ``tb.patch``), each without fuzz. The
+RTL patch:
+
+- renames the top module to ``bise_long_reach``, with no wrapper, so every
+  instance name that the constraints, the flow and our scripts match stays
+  as in the base;
+- sets CT_DEPTH 48;
+- makes the hold queue two banks of 64 entries, as above;
+- sets the part identifier 0x0B15_E48 and METAL_REV 1.
+
+A parametric edit of the released files would fail the lock, and a
+generate block around the hold queue's pair would rename its instances and
+change the base's routed DEF with the same logic.
+
+The derivative is signed off under two configurations of its own, one per
+grade, whose locked limits are the grade's limits with cells at most
+120,000, die area at most 38,000 um2, and the goals
+``bench_host20ns_bisnp_per_cycle`` at least 1.0 and
+``bench_host32ns_bisnp_per_cycle`` at least 0.99 beside the base's goals.
+Its hand-off views carry the cell name ``bise_long_reach``, so both parts
+can stand in one library.
+
 Verification plan
 -----------------
 
@@ -1635,6 +1940,39 @@ the unchanged copy must pass every check.
      - test=ecc in the four-state simulator
    * - METAL_REV 1
      - test=registers in the four-state simulator
+
+Bench of bise_long_reach
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's bench is the released testbench with revision 2's bench
+patch and then the derivative's own bench patch, applied to the same copy
+as its RTL. It keeps the twelve runs and their names, and the base's bench
+stays as released, so the base part's figures do not change. The bench
+package sets CT_DEPTH 48 and HOLD_DEPTH 64, and every fill and count that the
+base bench fixes at 32 is taken from these two instead. Revision 2's checks
+stay as listed under "Revision 2 checks", apart from the ID.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what changes for the derivative
+   * - test=full
+     - The walk covers at least CT_DEPTH + 8 lines (56) whose owners hold
+       back their answers, and the walker must stop with the conflict table
+       full at CT_DEPTH entries. A host that answers in a fixed 32 ns is
+       added beside the 16 ns and 20 ns hosts, 32 cycles at 1 GHz and 26 at
+       800 MHz. The run prints ``FIGURE host32ns_bisnp_per_cycle``,
+       ``host32ns_bisnp_formula`` and ``host32ns_reply_cycles`` as it does
+       for the other hosts, and each rate must reach the formula less 0.01.
+       The sign-off goals read the 20 ns and 32 ns rates at both grades.
+   * - test=release
+     - The requests held for the lines under back-invalidate fill the
+       64-entry hold queue. While it is full, m2s_req_ready must stay low
+       with a request offered, and a BIConflict, a BIRsp and an RwD offered
+       in that time must each be taken.
+   * - test=registers, and every ID read of the model
+     - ID must read 0x0B15_E481 (part identifier 0x0B15_E48, METAL_REV 1).
 
 Checks of our own
 ~~~~~~~~~~~~~~~~~
