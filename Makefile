@@ -42,7 +42,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: check check-function check-early check-equivalence check-spares
 check: check-function counters-bench metal-rev2-mutants bench-4state place check-equivalence check-early check-floorplan \
-    dft-checks check-spares
+    dft-checks check-spares long-reach-check
 	@echo "CHECK PASS"
 
 # Coverage and mutants once a revision, at 800 MHz; the 1 GHz grade runs the same bench at its own clk_core

@@ -83,7 +83,14 @@ foreach {column orientation gap} [lrange $columns 0 end-3] {
   set row_width [snap_up [expr {$row_width + $bank_width + $gap}] $grid_x]
 }
 set row_width [expr {$row_width + $bank_width + $pin_channel}]
-set bank_x [snap_down [expr {$core_east - $row_width}] $grid_x]
+if {$bank_row_west eq {}} {
+  set bank_x [snap_down [expr {$core_east - $row_width}] $grid_x]
+} else {
+  set bank_x $bank_row_west
+  if {$bank_x + $row_width > $core_east + 1e-6} {
+    error "the bank row from x $bank_x um does not fit in the south arm"
+  }
+}
 set bank_y [snap_up [expr {$margin + $rows_below_banks}] $grid_y]
 if {$bank_x < $margin + $drain_width} {
   error "the log banks leave [format %.1f [expr {$bank_x - $margin}]] um of the south arm to the drain logic"
@@ -102,9 +109,10 @@ foreach {column orientation gap} $columns {
 
 # HOLD QUEUE AND TRACKER
 # Beside the notch's west edge at the top of the north arm. The tracker faces the notch, where BIRsp enters
-# and BISnp leaves, and the hold queue stands back to back with it, facing the conflict table.
+# and BISnp leaves, and the hold queue stands back to back with it, facing the conflict table. A second bank
+# of the hold queue takes a column of its own further west, across a pin channel.
 set tracker [macros_of fakeregfile_64x64 1]
-set hold_queue [macros_of fakeregfile_32x46 2]
+set hold_queue [macros_of fakeregfile_32x46 $hold_queue_macros]
 set tracker_width [microns [[$tracker getMaster] getWidth]]
 set tracker_height [microns [[$tracker getMaster] getHeight]]
 set tracker_x [snap_down [expr {$notch_x - $margin - $link_gap - $tracker_width}] $grid_x]
@@ -115,12 +123,21 @@ puts $outline [format "%-30s %-16s %8.3f %8.3f %s" [$tracker getName] fakeregfil
 set hold_width [microns [[[lindex $hold_queue 0] getMaster] getWidth]]
 set hold_height [microns [[[lindex $hold_queue 0] getMaster] getHeight]]
 set hold_x [snap_down [expr {$tracker_x - $back_gap - $hold_width}] $grid_x]
-set hold_y [snap_down [expr {$core_top - $rows_above_north_macros - 2 * $hold_height}] $grid_y]
+set hold_top [snap_down [expr {$core_top - $rows_above_north_macros - 2 * $hold_height}] $grid_y]
+set hold_columns {{} {}}
 foreach inst $hold_queue {
-  place_macro -macro_name [$inst getName] -location [list $hold_x $hold_y] -orientation R0 -exact
-  $inst setPlacementStatus FIRM
-  puts $outline [format "%-30s %-16s %8.3f %8.3f %s" [$inst getName] fakeregfile_32x46 $hold_x $hold_y R0]
-  set hold_y [expr {$hold_y + $hold_height}]
+  lset hold_columns [regexp {_high[./]} [$inst getName]] end+1 $inst
+}
+foreach column $hold_columns {
+  if {$column eq {}} continue
+  set hold_y $hold_top
+  foreach inst $column {
+    place_macro -macro_name [$inst getName] -location [list $hold_x $hold_y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    puts $outline [format "%-30s %-16s %8.3f %8.3f %s" [$inst getName] fakeregfile_32x46 $hold_x $hold_y R0]
+    set hold_y [expr {$hold_y + $hold_height}]
+  }
+  set hold_x [snap_down [expr {$hold_x - $pin_channel - $hold_width}] $grid_x]
 }
 close $outline
 

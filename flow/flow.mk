@@ -12,8 +12,12 @@ FINAL_DB ?= $(PNR_DIR)/8_eco.odb
 FINAL_DEF ?= $(FINAL_DB:.odb=.def)
 ROUTE_MARKER_REPORTS ?= $(PNR_DIR)/reports/route_drc.rpt $(PNR_DIR)/reports/eco_drc.rpt
 PICTURE_EXE ?= openroad
+# A derivative part's own settings, read over the base's by every layout script.
+PNR_PART ?=
+export PNR_PART
 
-PNR_COMMON := flow/settings.tcl flow/setup.tcl $(PNR_HOOKS) $(PNR_SDC) $(filter-out $(PNR_SDC),$(wildcard constraints/*.sdc))
+PNR_COMMON := flow/settings.tcl flow/setup.tcl $(PNR_HOOKS) $(PNR_SDC) $(filter-out $(PNR_SDC),$(wildcard constraints/*.sdc)) \
+    $(PNR_PART)
 PNR_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
     PNR_THREADS=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -no_init -exit
 
@@ -47,8 +51,10 @@ clock-report: $(foreach prefix,clock_ clock_1ghz_,$(PNR_DIR)/reports/$(prefix)sl
 shift-report: $(PNR_DIR)/reports/shift_routed_slow.txt $(PNR_DIR)/reports/shift_routed_fast.txt
 
 # FLOORPLAN
+PNR_PINS ?= flow/pins.csv
+
 $(PNR_DIR)/floorplan.sha256: $(PNR_NETLIST) FORCE
-	$(call content_stamp,$(PNR_NETLIST) $(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.csv,$(shell $(PNR_EXE) -version) $(PLATFORM_DIR))
+	$(call content_stamp,$(PNR_NETLIST) $(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(PNR_PINS),$(shell $(PNR_EXE) -version) $(PLATFORM_DIR))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/floorplan.sha256
 	$(call pnr_stage,flow/floorplan.tcl,$(PNR_DIR)/floorplan.log)
@@ -295,3 +301,17 @@ $(PNR_DIR)/reports/hold_before_%.txt: $(FINAL_DB) scripts/hold_report.tcl constr
 	    HOLD_MODE=$* HOLD_CORNER=fast $(PNR_EXE) -no_init -exit scripts/hold_report.tcl > $(PNR_DIR)/hold_before_$*.log 2>&1 \
 	    || { tail -5 $(PNR_DIR)/hold_before_$*.log; exit 1; }
 	mv -f $@.new $@
+
+# STATIC DROP AT THE FLOORPLAN
+# With the grid built and only the macros drawing current at the 1 GHz grade's macro power, before placement.
+$(PNR_DIR)/reports/ir_floorplan.txt: $(PNR_DIR)/2_pdn.odb scripts/ir_floorplan.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) PNR_DB=$< PNR_SDC=$(PNR_SDC) PNR_THREADS=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) \
+	    IR_REPORT=$@.new $(PNR_EXE) -no_init -exit scripts/ir_floorplan.tcl > $(PNR_DIR)/ir_floorplan.log 2>&1 \
+	    || { rm -f $@.new; tail -5 $(PNR_DIR)/ir_floorplan.log; exit 1; }
+	cat $@.new
+	awk '/^worst/ { found = 1; if ($$2 + 0 > 2.0) bad = 1 } END { exit !(found && !bad) }' $@.new \
+	    || { mv -f $@.new $@.failed; echo "FAIL: static drop at the floorplan over 2 %"; exit 1; }
+	mv -f $@.new $@
+
+.PHONY: ir-floorplan
+ir-floorplan: $(PNR_DIR)/reports/ir_floorplan.txt

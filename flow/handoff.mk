@@ -6,6 +6,8 @@ HANDOFF_DB ?= $(PNR_DIR)/8_eco.odb
 HANDOFF_DEF ?= $(HANDOFF_DB:.odb=.def)
 HANDOFF_GDS ?= $(PNR_DIR)/$(TOP).gds
 VIEWS_DIR ?= views
+# A derivative part takes the mode constraints of the part named here.
+SDC_PART ?= $(TOP)
 MODEL_CORNERS := SS FF
 SPEF_CORNERS := SS TT FF
 MODES := func 1ghz_func shift
@@ -19,7 +21,9 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_L
     $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
     $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc) $(HANDOFF_DIR)/$(TOP)_spares.csv
 
-.PHONY: handoff check-views views-update
+.PHONY: handoff handoff-views check-views views-update
+
+handoff-views: $(HANDOFF_VIEWS)
 
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) check-views
@@ -50,7 +54,7 @@ $(HANDOFF_ABSTRACT) &: $(HANDOFF_INPUTS)
 # TIMING MODELS
 # One session a corner, in the func mode. The constraints of each model are written beside it.
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/model_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_SDC_INPUTS)
-	$(call handoff_step,model,HANDOFF_CORNER=$* HANDOFF_SDC=constraints/$(TOP)_func.sdc,$(HANDOFF_DIR)/model_$*.log,\
+	$(call handoff_step,model,HANDOFF_CORNER=$* HANDOFF_SDC=constraints/$(SDC_PART)_func.sdc,$(HANDOFF_DIR)/model_$*.log,\
 	    $(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_DIR)/model_$*.sdc)
 
 # SPARE MAP
@@ -74,7 +78,7 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_INPUTS)
 # Each mode's SDC resolved at SS, where the port budgets are set: the functional mode of each speed grade, and
 # the shift mode that both grades share.
 $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_INPUTS) $(HANDOFF_SDC_INPUTS)
-	$(call handoff_step,constraints,HANDOFF_CORNER=SS HANDOFF_MODE=$* HANDOFF_SDC=constraints/$(TOP)_$*.sdc,\
+	$(call handoff_step,constraints,HANDOFF_CORNER=SS HANDOFF_MODE=$* HANDOFF_SDC=constraints/$(SDC_PART)_$*.sdc,\
 	    $(HANDOFF_DIR)/constraints_$*.log,$@)
 
 # CHECK OF THE VIEWS

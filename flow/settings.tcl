@@ -27,6 +27,10 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25                    ;# a tap every 50 um in a row, offset 25 um in the next, so 25 um along a well
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_SL}
 
+# PART
+set design_top bise
+set limits_name bise                   ;# the locked limits that the floorplan check reads
+
 # FLOORPLAN
 # The outline was derived once from the synthesized netlist at a starting utilization of 53 %, and is fixed
 # from then on, since chip integration plans with it and with the pins.
@@ -45,6 +49,8 @@ set macro_halo 1.08
 set drain_width 40.0                   ;# least room west of the banks for the drain pipeline
 set link_gap 12.0                      ;# notch west edge to the tracker's pin edge
 set rows_above_north_macros 5.4
+set hold_queue_macros 2                ;# fakeregfile_32x46, two to a column
+set bank_row_west {}                   ;# x of the first bank column, or empty for a row against the east edge
 set clock_root_size {10.8 8.64}        ;# rows for the clock root at the middle of the west edge
 set forwarded_clocks {drain_clk reg_clk}
 set drain_pattern {^u_drain[./]}        ;# the clk_mem pipeline
@@ -206,4 +212,10 @@ foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
+}
+
+# DERIVATIVE PARTS
+# A derivative states its own outline, pins, macros and grid in a file of its own, read over the base's.
+if {[info exists ::env(PNR_PART)] && $::env(PNR_PART) ne {}} {
+  source $::env(PNR_PART)
 }

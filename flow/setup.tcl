@@ -21,7 +21,7 @@ if {[info exists ::env(PNR_DB)]} {
   foreach lef $cell_lefs { read_lef $lef }
   foreach master $macro_masters { read_lef $platform_dir/lef/$master.lef }
   read_verilog $::env(PNR_NETLIST)
-  link_design bise
+  link_design $design_top
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

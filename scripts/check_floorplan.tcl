@@ -115,7 +115,7 @@ set data_banks [macros_of fakeram_256x128]
 set side_banks [macros_of fakeram_256x64]
 set hold_queue [macros_of fakeregfile_32x46]
 set tracker [macros_of fakeregfile_64x64]
-verdict [expr {[llength $data_banks] == 4 && [llength $side_banks] == 2 && [llength $hold_queue] == 2
+verdict [expr {[llength $data_banks] == 4 && [llength $side_banks] == 2 && [llength $hold_queue] == $hold_queue_macros
                && [llength $tracker] == 1}] macro_count \
   "[llength $data_banks] 256x128, [llength $side_banks] 256x64, [llength $hold_queue] 32x46, [llength $tracker] 64x64"
 
@@ -136,13 +136,33 @@ lassign [box_of [lindex $data_banks 1]] d1x0 - d1x1 -
 lassign [box_of [lindex $data_banks 2]] d2x0 - d2x1 -
 lassign [box_of [lindex $data_banks 3]] d3x0 - d3x1 -
 lassign [box_of [lindex $side_banks 0]] cmx0 - cmx1 -
-foreach {name gap} [list D0-D1 [expr {$d1x0 - $d0x1}] D2-D3 [expr {$d3x0 - $d2x1}] \
-                      CM-edge [expr {$east - $m - $cmx1}]] {
+set channels [list D0-D1 [expr {$d1x0 - $d0x1}] D2-D3 [expr {$d3x0 - $d2x1}]]
+if {$bank_row_west eq {}} {
+  lappend channels CM-edge [expr {$east - $m - $cmx1}]
+} else {
+  verdict [expr {[near $d0x0 $bank_row_west 0.0005] && $east - $m - $cmx1 >= $pin_channel - 0.5}] bank_row \
+    [format "first column at x %.3f um (stated %.3f um), %.3f um east of the last" $d0x0 $bank_row_west \
+    [expr {$east - $m - $cmx1}]]
+}
+foreach {name gap} $channels {
   verdict [expr {$gap >= $pin_channel - 0.5 && $gap <= $pin_channel + 1.0}] pin_channel \
     [format "%s %.3f um (target %.1f um)" $name $gap $pin_channel]
 }
+# A second hold-queue bank stands west of the first across a pin channel, with the same rows.
+set hold_banks {{} {}}
 foreach inst $hold_queue {
   verdict [expr {[$inst getOrient] eq "R0"}] orientation "[$inst getName] [$inst getOrient], wants R0"
+  lassign [box_of $inst] x0 y0 x1 y1
+  verdict [expr {$y0 >= $south_height + $m && $y1 <= $north - $m}] hold_queue_in_north_arm \
+    [format "%s at y %.3f to %.3f" [$inst getName] $y0 $y1]
+  lset hold_banks [regexp {_high[./]} [$inst getName]] end+1 $inst
+}
+if {[lindex $hold_banks 1] ne {}} {
+  lassign [box_of [lindex $hold_banks 0 0]] east_x0 east_y0 - -
+  lassign [box_of [lindex $hold_banks 1 0]] - west_y0 west_x1 -
+  set gap [expr {$east_x0 - $west_x1}]
+  verdict [expr {$gap >= $pin_channel - 0.5 && $gap <= $pin_channel + 1.0 && [near $east_y0 $west_y0 0.0005]}] \
+    pin_channel [format "hold-queue banks %.3f um (target %.1f um)" $gap $pin_channel]
 }
 foreach inst $tracker {
   verdict [expr {[$inst getOrient] eq "MY"}] orientation "[$inst getName] [$inst getOrient], wants MY"
@@ -434,7 +454,7 @@ verdict [expr {$farthest <= $root_reach}] divided_clock_reach \
   [format "farthest %.1f um (%s), limit %.1f um" $farthest $farthest_name $root_reach]
 
 # ROUTING LAYERS
-set limits [open [file join [file dirname [info script]] .. signoff bise.limits.toml]]
+set limits [open [file join [file dirname [info script]] .. signoff $limits_name.limits.toml]]
 set top_layer {}
 foreach line [split [read $limits] \n] {
   regexp {^\s*top_layer\s*=\s*"(\w+)"} $line -> top_layer
