@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 # MACRO POWER
 # Only the macros draw current, at the power that the part's locked limits give them for the 1 GHz grade.
 # Every standard cell is set to none, since no placement or activity exists yet.
-set limits [open [file join [file dirname [info script]] .. signoff ${limits_name}_1ghz.limits.toml]]
+set limits_file [file join [file dirname [info script]] .. signoff ${limits_name}_1ghz.limits.toml]
+if {[info exists ::env(IR_LIMITS)]} { set limits_file $::env(IR_LIMITS) }
+set limits [open $limits_file]
 set macro_power {}
 foreach line [split [read $limits] \n] {
   if {[regexp {^\s*macro_mw\.(\w+)\s*=\s*([0-9.]+)} $line -> master power]} {
