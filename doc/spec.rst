@@ -1958,19 +1958,25 @@ stay as listed under "Revision 2 checks", apart from the ID.
    * - run
      - what changes for the derivative
    * - test=full
-     - The walk covers at least CT_DEPTH + 8 lines (56) whose owners hold
-       back their answers, and the walker must stop with the conflict table
-       full at CT_DEPTH entries. A host that answers in a fixed 32 ns is
-       added beside the 16 ns and 20 ns hosts, 32 cycles at 1 GHz and 26 at
-       800 MHz. The run prints ``FIGURE host32ns_bisnp_per_cycle``,
-       ``host32ns_bisnp_formula`` and ``host32ns_reply_cycles`` as it does
-       for the other hosts, and each rate must reach the formula less 0.01.
-       The sign-off goals read the 20 ns and 32 ns rates at both grades.
+     - The walk covers CT_DEPTH + 8 lines (56) whose owners hold back their
+       answers, and the walker must stop with the conflict table full at
+       CT_DEPTH entries. 72 requests, eight on each of nine lines under
+       back-invalidate, must leave exactly 64 held. A host that answers in a
+       fixed 32 ns is added beside the 16 ns and 20 ns hosts, 32 cycles at
+       1 GHz and 26 at 800 MHz. The run prints
+       ``FIGURE host32ns_bisnp_per_cycle``, ``host32ns_bisnp_formula`` and
+       ``host32ns_reply_cycles`` as it does for the other hosts, and each
+       rate must reach the formula less 0.01. The sign-off goals read the
+       20 ns and 32 ns rates at both grades.
    * - test=release
-     - The requests held for the lines under back-invalidate fill the
-       64-entry hold queue. While it is full, m2s_req_ready must stay low
-       with a request offered, and a BIConflict, a BIRsp and an RwD offered
-       in that time must each be taken.
+     - The eight epochs have CT_DEPTH x 3/2 lines (72), so they still outgrow
+       the table. The release chains are eight lines of eight requests,
+       which fill all 64 entries, in six groups that put a chain on every
+       table entry, and a group that does not fill in time fails. A directed
+       part then offers 72 requests on nine lines, so that the queue fills
+       and eight wait at the link. Over a window of 116 clk_core edges
+       m2s_req_ready must stay low, while one BIConflict, 11 BIRsp and 16
+       RwD offered in that time must all be taken.
    * - test=registers, and every ID read of the model
      - ID must read 0x0B15_E481 (part identifier 0x0B15_E48, METAL_REV 1).
 
