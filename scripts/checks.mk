@@ -38,7 +38,7 @@ scan-shift:
 	$(if $(filter $(DFT_DB_NETLIST),$(DFT_NETLIST)),$(write_netlist))
 	$(PYTHON) scripts/scan_shift.py prepare --netlist $(DFT_NETLIST) --chain-report $(DFT_CHAIN_REPORT) \
 	    --cell-models $(CELL_MODEL_DIR) --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) \
-	    --testbench scripts/scan_shift_tb.sv --out $(SCAN_DIR)
+	    --testbench scripts/scan_shift_tb.sv --top $(TOP) --out $(SCAN_DIR)
 	status=0; $(call SIM_NETLIST_RUN,scan_shift_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR)/sim.log,+chains=$(SCAN_DIR)/chains.hex) \
 	    || status=$$?; \
 	$(PYTHON) scripts/scan_shift.py report --out $(SCAN_DIR) --log $(SCAN_DIR)/sim.log \
@@ -51,7 +51,7 @@ xcheck:
 	$(if $(value SIM_NETLIST_RUN),,@echo "FAIL: no simulator command (tools/sim.mk)"; exit 1)
 	$(if $(filter $(DFT_DB_NETLIST),$(XCHECK_DESIGN)),$(write_netlist))
 	$(PYTHON) scripts/xcheck.py prepare --design $(XCHECK_DESIGN) --rtl-list $(RTL_LIST) \
-	    --cell-models $(CELL_MODEL_DIR) --macro-models $(MACRO_MODELS) --testbench scripts/xcheck_tb.sv \
+	    --cell-models $(CELL_MODEL_DIR) --macro-models $(MACRO_MODELS) --testbench scripts/xcheck_tb.sv --top $(TOP) \
 	    --out $(DFT_DIR)/xcheck
 	status=0; $(call SIM_NETLIST_RUN,xcheck_tb,$(DFT_DIR)/xcheck/files.f,$(DFT_DIR)/xcheck/sim.log,$(XCHECK_PLUSARGS)) \
 	    || status=$$?; \

@@ -266,8 +266,11 @@ def prepare(args):
 
     # SIMULATION FILES
     models = write_cell_models(args.cell_models, os.path.join(args.out, "cells"))
+    top = os.path.join(args.out, "dut_module.svh")
+    with open(top, "w") as handle:
+        handle.write(f"`define DUT_MODULE {args.top}\n")
     with open(os.path.join(args.out, "files.f"), "w") as handle:
-        for name in models + sorted(args.macro_models) + [args.netlist, args.testbench]:
+        for name in [top] + models + sorted(args.macro_models) + [args.netlist, args.testbench]:
             handle.write(os.path.abspath(name) + "\n")
 
 
@@ -360,6 +363,7 @@ def main():
     first.add_argument("--liberty", nargs="+", required=True)
     first.add_argument("--macro-models", nargs="+", required=True)
     first.add_argument("--testbench", required=True)
+    first.add_argument("--top", default="bise", help="module name of the design under test")
     first.add_argument("--out", required=True)
     second = commands.add_parser("report")
     second.add_argument("--out", required=True)

@@ -1,4 +1,7 @@
 // Shift testbench that flushes patterns through all scan chains of the bise netlist.
+`ifndef DUT_MODULE
+`define DUT_MODULE bise
+`endif
 `timescale 1ns/10ps
 
 module scan_shift_tb;
@@ -19,7 +22,7 @@ module scan_shift_tb;
   wire  [CHAINS-1:0] scan_out;
   logic              stimulus [CHAINS][MAX_CYCLES];
 
-  bise dut (
+  `DUT_MODULE dut (
     .clk_core            (1'b0),
     .clk_scan            (clk_scan),
     .rst_core_n          (1'b1),

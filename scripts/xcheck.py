@@ -18,8 +18,11 @@ def prepare(args):
         if not os.path.isfile(args.design):
             fail(f"no netlist {args.design}")
         design = [args.design]
+    top = os.path.join(args.out, "dut_module.svh")
+    with open(top, "w") as handle:
+        handle.write(f"`define DUT_MODULE {args.top}\n")
     with open(os.path.join(args.out, "files.f"), "w") as handle:
-        for name in models + sorted(args.macro_models) + design + [args.testbench]:
+        for name in [top] + models + sorted(args.macro_models) + design + [args.testbench]:
             if not os.path.isfile(name):
                 fail(f"missing source {name}")
             handle.write(os.path.abspath(name) + "\n")
@@ -73,6 +76,7 @@ def main():
     first.add_argument("--cell-models", required=True)
     first.add_argument("--macro-models", nargs="+", required=True)
     first.add_argument("--testbench", required=True)
+    first.add_argument("--top", default="bise", help="module name of the design under test")
     first.add_argument("--out", required=True)
     second = commands.add_parser("report")
     second.add_argument("--design", required=True)

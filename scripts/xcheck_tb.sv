@@ -1,4 +1,7 @@
 // Four-state reset testbench: no control output of bise may be unknown or floating once a reset has acted.
+`ifndef DUT_MODULE
+`define DUT_MODULE bise
+`endif
 `timescale 1ns/1ps
 
 module xcheck_tb;
@@ -114,7 +117,7 @@ module xcheck_tb;
   wire  [31:0]   reg_rdata;
   wire           reg_err;
 
-  bise dut (.*);
+  `DUT_MODULE dut (.*);
 
   always #0.625 clk_core = ~clk_core;
 
