@@ -416,3 +416,21 @@ bounding box.
      - 0
      - 1,734 (notch only)
      - 16,932 / 53.0 %
+   * - long_reach_01
+     - 8d3f9df
+     - first synthesis and layout of bise_long_reach through the ECO stage, every flow target met in the first pass (52,066 cells, 207.630 x 173.340 um, IR at the floorplan 0.79 %)
+     - +54.3 (flow, 1 GHz), +200.2 (800 MHz)
+     - 0
+     - +10.1 (flow, FF)
+     - 0
+     - 1,734 (notch only)
+     - 18,886 / 53.7 %
+   * - signoff_11
+     - 8d3f9df
+     - sign-off of bise_long_reach_1ghz before its bench patch, every check but the bench-dependent ones and the record: 19 pass, goals fail for want of the bench's figures
+     - +64.8 (1 GHz)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 1,734 (notch only)
+     - 18,886 / 53.7 %
