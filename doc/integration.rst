@@ -517,6 +517,60 @@ and the spare map) are built beside the base ones in
 ``build/handoff_metal_rev2``, and the LEF, Liberty and spare map are
 committed under ``views/metal_rev2``.
 
+Derivative bise_long_reach
+--------------------------
+
+bise_long_reach is a second part from the same sources, for hosts that
+answer a BISnp within 32 ns (*Burgasa-BISE specification*, "Derivative
+bise_long_reach"). It is a cell of its own name, so both parts can stand in
+one library, with its views in ``build/handoff_long_reach`` and the LEF,
+Liberty and spare map committed under ``views/long_reach``. Everything at
+the ports is the base's except what this section names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bise
+     - bise_long_reach
+   * - ID (bits 31:4, METAL_REV)
+     - 0x0B15_E00, 1 (revision 2: 2)
+     - 0x0B15_E48, 1
+   * - behaviour
+     - revision 1 as released; revision 2 as in "Metal revision 2"
+     - revision 2's in its RTL: CNT_ECC counts stop at 0xFFFF, drain_poison
+       on uncorrectable and metadata-error lines
+   * - CT_DEPTH, hold queue
+     - 32, 32 entries
+     - 48, 64 entries
+   * - BISnp per cycle at full rate for hosts up to
+     - 18 cycles (18 ns at 1 GHz, 22.5 ns at 800 MHz)
+     - 34 cycles (34 ns at 1 GHz, 42.5 ns at 800 MHz)
+   * - macros
+     - 9
+     - 11 (two more fakeregfile_32x46)
+   * - bounding box, die area
+     - 190.350 x 173.340 um, 32,995 um2
+     - 207.630 x 173.340 um, 35,991 um2
+   * - notch
+     - 90.180 x 51.030 um from (100.170, 122.310)
+     - 90.180 x 51.030 um from (117.450, 122.310)
+   * - power on the workload, TT, 800 MHz / 1 GHz
+     - 68.96 / 85.90 mW
+     - 81.99 / 102.13 mW (macros 65.15 / 81.09 mW, estimate)
+   * - static IR drop, VDD, 800 MHz / 1 GHz
+     - 1.16 / 1.44 %
+     - 1.49 / 1.85 %
+
+The pins keep their names, edges, layers and order. The 867 pins on the two
+notch edges move 17.280 um east with the notch, so they keep their places
+relative to the notch's corner, and the link-layer partition abuts the
+derivative as it abuts the base. The west-edge pins and the drain pins keep
+their places from the south-west corner. The clocks, resets, constraints,
+port budgets and scan ports are the base's, and the standalone SDCs of the
+derivative are written from the base's constraints. The figures are those
+of run signoff_12.
+
 Power
 -----
 

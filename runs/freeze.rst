@@ -96,6 +96,16 @@ Changes after the freeze
        stored poison bit had flipped, as good (design review M4). Both are
        mended in metal on the release 2.2 base layers, so the released
        sources stay as they are and the change is a patch
+   * - 0c0a6f8
+     - the derivative bise_long_reach as a patch in parts/long_reach that
+       make applies after revision 2's, to a copy of rtl/ and tb/: the top
+       renamed bise_long_reach with CT_DEPTH 48, the hold queue two banks of
+       the base's pair (64 entries, 6-bit links, a 7-bit count, the room
+       test at 63), the part identifier 0x0B15_E48 and METAL_REV 1 (ID
+       0x0B15_E481); rtl/ and tb/ stay as released
+     - a host that answers within 32 ns needs a loop of up to 46 cycles at
+       1 GHz, past CT_DEPTH 32 and the 32-entry queue; the specification's
+       section on the derivative derives both sizes
 
 Synthesis at CT_DEPTH 32, before and after the tracker change:
 

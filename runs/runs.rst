@@ -8,6 +8,9 @@ markers at the notch pins included (route_01 explains them). Area is that of
 cells and macros as the tools report it, with utilization over the core's
 bounding box.
 
+``runs/history.rst`` describes each release, newest first, with the runs
+behind it.
+
 .. list-table::
    :header-rows: 1
 
@@ -434,3 +437,22 @@ bounding box.
      - 0
      - 1,734 (notch only)
      - 18,886 / 53.7 %
+   * - bench_3_0
+     - d39f97b
+     - the derivative's bench: 12 of 12 runs at both grades, 16, 20 and 32 ns hosts at 1.000, coverage 100 % / 99.4 %, mutants 30 of 30 and 20 of 20, each new check seen to fail on a bad input
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff_12
+     - ffe8935
+     - record runs of bise_long_reach and bise_long_reach_1ghz, SIGNOFF PASS each, own checks of the derivative pass
+     - +199.1 / +64.8
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 1,734 (notch only)
+     - 18,886 / 53.7 %
+
