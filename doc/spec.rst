@@ -1490,7 +1490,10 @@ worst IR point is already at the hold queue, 1.44 % (10.1 of 14 mV) at
 straps that would scale the drop to about 12.5 to 16.8 mV. Static IR drop is
 therefore checked at the floorplan, before placement, with the 1 GHz macro
 power of the table in "IR drop" (35.625 mW for the 11 macros, 28.5 mW at
-800 MHz), against the 2 % limit.
+800 MHz), against the 2 % limit. It read 0.79 % there (0.68 % for the
+base by the same check, long_reach_01), and sign-off reads 1.49 % at
+800 MHz and 1.85 % at 1 GHz on the routed layout with the cells' power
+(signoff_12), at the hold queue's register files.
 
 Clock and timing budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~
