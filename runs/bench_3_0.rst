@@ -56,7 +56,10 @@ branches not taken), and the mutants 30 of 30 and 20 of 20. A counter added to
 a scratch copy of the RTL (not kept) counted 32 writes and reads of the high
 bank in test=full and 224 in test=release; the workload never reaches it.
 Seeds 1 to 5 pass at both grades. test=release takes at most 9,164 of its
-12,000-cycle watchdog, test=full about 8,500 of 16,000.
+12,000-cycle watchdog, test=full about 8,500 of 16,000. Later, every run at
+seeds 1 to 20 in the four-state simulator (``make long-reach-bench-4state
+SEEDS=20``, commit a0d0dd3) passed 240 of 240 at each grade, and all 40
+runs of test=full measured 1.000 for the 20 ns and the 32 ns host.
 
 Seen to fail
 ------------
