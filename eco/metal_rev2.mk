@@ -122,8 +122,8 @@ metal-rev2-checks: metal-rev2-build
 	exit $$status
 
 # SIGN-OFF AND HAND-OFF
-# make signoff and make handoff take both revisions, the base first.
-ifndef REV2_SUBMAKE
+# make signoff and make handoff take both revisions, the base first; a sub-make of a revision or part takes neither.
+ifeq ($(REV2_SUBMAKE)$(LR_SUBMAKE),)
 SIGNOFF_CONFIGS += $(REV2_CONFIGS)
 SIGNOFF_MORE_CHECKS += metal-rev2-checks
 signoff: metal-rev2-build

@@ -27,13 +27,13 @@ $(LR_SRC)/files.f: $(LR_SRC)/inputs.sha256
 # The same script and settings as the base part, on the derivative's sources and top.
 LR_SYN_DIR := $(LR_DIR)/syn
 LR_SYN_NETLIST := $(LR_SYN_DIR)/$(LR_TOP).v
-LR_SUBMAKE = $(MAKE) --no-print-directory LR_SUBMAKE=1 TOP=$(LR_TOP) RTL_LIST=$(LR_SRC)/files.f SYN_DIR=$(LR_SYN_DIR) \
+LR_SYNTH_MAKE = $(MAKE) --no-print-directory LR_SUBMAKE=1 TOP=$(LR_TOP) RTL_LIST=$(LR_SRC)/files.f SYN_DIR=$(LR_SYN_DIR) \
     RTL_SOURCES="$$(find $(LR_SRC)/rtl -type f | sort | tr '\n' ' ')"
 
 .PHONY: long-reach-synth
 
 long-reach-synth: $(LR_SRC)/files.f
-	$(LR_SUBMAKE) synth
+	$(LR_SYNTH_MAKE) synth
 
 # PIN TABLE
 # The base's table with the notch-edge pins moved east with the notch; written once and committed.
@@ -50,7 +50,7 @@ long-reach-pins:
 # The base's flow and stage targets with the derivative's settings read over the base's: make long-reach-STAGE
 # runs make STAGE on the derivative (floorplan, place, global-route, eco and the rest).
 LR_PNR_DIR := $(LR_DIR)/pnr
-LR_MAKE = $(LR_SUBMAKE) PNR_DIR=$(LR_PNR_DIR) PNR_PART=flow/long_reach.tcl PNR_PINS=flow/pins_long_reach.csv \
+LR_MAKE = $(LR_SYNTH_MAKE) PNR_DIR=$(LR_PNR_DIR) PNR_PART=flow/long_reach.tcl PNR_PINS=flow/pins_long_reach.csv \
     DFT_DIR=$(LR_DIR)/dft HANDOFF_DIR=$(BUILD)/handoff_long_reach VIEWS_DIR=views/long_reach SDC_PART=bise \
     XCHECK_PLUSARGS=+identifier=0B15E481
 
@@ -92,7 +92,7 @@ long-reach-views-update: long-reach-build
 
 # SIGN-OFF AND HAND-OFF
 # make signoff and make handoff take the derivative after the base part and its revisions.
-ifndef LR_SUBMAKE
+ifeq ($(REV2_SUBMAKE)$(LR_SUBMAKE),)
 SIGNOFF_CONFIGS += $(LR_CONFIGS)
 SIGNOFF_MORE_CHECKS += long-reach-checks
 signoff: long-reach-build
