@@ -569,7 +569,7 @@ derivative as it abuts the base. The west-edge pins and the drain pins keep
 their places from the south-west corner. The clocks, resets, constraints,
 port budgets and scan ports are the base's, and the standalone SDCs of the
 derivative are written from the base's constraints. The figures are those
-of run signoff_12.
+of run signoff_12, which the release run release_3_0 gave again.
 
 Power
 -----

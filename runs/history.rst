@@ -6,6 +6,38 @@ release commit from a clean checkout with an empty build folder and runs the
 sign-off command with its release bars. The record of each run is in
 ``runs/`` under its name. The releases are listed newest first.
 
+Release 3.0, the derivative bise_long_reach
+-------------------------------------------
+
+Release 3.0 adds a second part, bise_long_reach, for hosts that answer a
+BISnp within 32 ns. At 1 GHz a 20 ns host had given the base 0.942 BISnp per
+cycle (release_2_3), as the rate formula foretells for CT_DEPTH 32. The
+derivative has CT_DEPTH 48 and a 64-entry hold queue in four
+fakeregfile_32x46 (11 macros), carries revision 2's behaviour in its RTL and
+reads ID 0x0B15_E481. It is built from a copy of the released sources with
+revision 2's patches and its own (``parts/long_reach``, commits 0c0a6f8 and
+d39f97b), so rtl/ and tb/ stay as released and the base part and its
+revision rebuild unchanged (``runs/freeze.rst``).
+
+The five steps of the specification on the first synthesis (52,066 cells,
+15,302 registers) give an outline of 207.630 x 173.340 um, 35,991 um2, with
+the base's notch and height. The hold queue's second bank takes a column of
+its own in the upper arm, the bank row keeps the base's place so that the
+drain stays within reach of the divider gates, and the 867 notch-edge pins
+move east with the notch. One flow serves both parts, with the derivative's
+outline, pins and macro count in ``flow/long_reach.tcl``; the base's routed
+DEF stayed equal to release_2_3's. Static drop at the floorplan with the
+1 GHz macro power was 0.79 %. The layout met every target in its first pass
+(``runs/long_reach_01.rst``): setup +199.1 / +64.8 ps at SS, hold +5.0 ps at
+FF, clk_core insertion 336.1 ps, 2,631 hold cells against a bar of 3,157,
+and static drop 1.49 / 1.85 %. The bench walks 56 lines, fills the 64-entry
+queue, checks that a full queue stalls m2s_req_ready alone, and measures
+1.000 BISnp per cycle for hosts of 16, 20 and 32 ns at both grades
+(``runs/bench_3_0.rst``). The record runs are signoff_12.
+
+The release run release_3_0 signed off all six configurations with the
+release bars from a clean checkout (``runs/release_3_0.rst``).
+
 Release 2.3, metal revision 2
 -----------------------------
 

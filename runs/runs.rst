@@ -455,4 +455,13 @@ behind it.
      - 0
      - 1,734 (notch only)
      - 18,886 / 53.7 %
+   * - release_3_0
+     - 8f6cd1a
+     - release run from a clean checkout with the release bars, SIGNOFF PASS for all six configurations (bise, bise_1ghz, bise_metal_rev2, bise_metal_rev2_1ghz, bise_long_reach, bise_long_reach_1ghz), own checks and hand-off of every part and revision pass (after a first run of 7c4e431 that left the derivative out)
+     - +199.1 / +64.8 (derivative), +202.2 / +72.2 (base)
+     - 0
+     - +5.0 (derivative, FF), +7.2 (base)
+     - 0
+     - 1,734 (notch only)
+     - 18,886 / 53.7 % (derivative)
 
