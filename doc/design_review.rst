@@ -20,7 +20,7 @@ First review
    :header-rows: 1
    :widths: 4 34 4 34 24
 
-   * - 
+   * -
      - failing case
      - sev
      - fix
@@ -174,7 +174,7 @@ fixes are rules of the specification and the interface.
    :header-rows: 1
    :widths: 4 34 4 34 24
 
-   * - 
+   * -
      - failing case
      - sev
      - fix
@@ -615,7 +615,7 @@ flow scripts, and the plan was fixed.
    :header-rows: 1
    :widths: 4 34 4 34 24
 
-   * - 
+   * -
      - failing case
      - sev
      - fix
@@ -690,3 +690,94 @@ flow scripts, and the plan was fixed.
        placement.
      - IR check at the floorplan; sign-off IR drop on the derivative at both
        grades
+
+bise_long_reach power recovery review
+-------------------------------------
+
+The power recovery gives each of the derivative's 16 macro clock pins a
+clock gate of its own, brings its workload power at each grade to at most
+the base part's and defines an idle power figure. Its plan was checked
+before the first run for faults in ordinary operation, at limits, errors
+and mode changes, and against the budgets, with the flow's tree stage, the
+RTL and the kit's Liberty. The recomputed figures held:
+
+- the hold queue's eight clock pins draw 2 x 1.345 pJ a cycle each, 17.2 mW
+  at 800 MHz and 21.5 mW at 1 GHz, against the 13.03 and 16.23 mW to be
+  cut;
+- a workload that holds requests in 3 to 4 % of its cycles leaves under
+  0.5 mW of that once gated;
+- the enables that the gate's latch samples while the clock is low match
+  ce_in, wen_in and ren_in, and the hold queue's write enable comes from
+  the registered hold decision, not the match stage's decision path.
+
+Each finding below was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 4 34 24
+
+   * -
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - P1
+     - An ICGx2 in series with a macro clock pin (25 fF) adds 86 to 89 ps
+       at SS. The macro pins sit at 305 to 336 ps, so they land near 391 ps
+       against the 350 ps limit. Each of the 1,010 SRAM inputs then needs
+       about 41 ps more hold at FF, about 800 more hold cells against 526
+       of room.
+     - S
+     - The gate takes the place of the macro's own clock buffer, where that
+       buffer stands, and is sized up to ICGx5. Gated macros hang on the
+       input of their branch buffer. The clock report compares each macro
+       pin's arrival at SS and FF with release 3.0's, to within 5 ps.
+     - clock report per macro pin at SS and FF against release_3_0, power_01;
+       clk_core insertion, hold at FF and hold cells, signoff_13 and
+       release_3_1
+   * - P2
+     - The tree stage takes the macro clock pins off and walks back through
+       buffers to their source. With a gate in front it finds the gate, and
+       the leaf search stops with "no leaf net behind" it. Bypassed, it
+       would hang both pins of a register file on one ungated buffer and
+       drop the gates from the layout.
+     - S
+     - The derivative's tree stage keeps each gate-to-pin net and hangs the
+       gate's clock input where the macro buffer hung. The base's tree
+       stage is unchanged.
+     - the derivative's tree stage, power_01; gating check on the final
+       netlists, gating_01; the base's routed DEF equal to release_2_3's,
+       release_3_1
+   * - P3
+     - A coarse tracker enable registered from "any entry valid or the
+       walker running" is low when the answer of a one-line region arrives
+       after every earlier line has retired and the line allocates and
+       issues. Both register-file edges are dropped, and the BISnp carries
+       the previous epoch's address.
+     - M
+     - The tracker uses its fine enables, alloc_valid and issue_now. Where
+       a coarse enable is needed it is epoch_open, which is high over every
+       allocation and issue of an epoch and low in idle.
+     - test=walk_race (one-line epochs) on the gated RTL and netlists,
+       signoff_13; gating check that each gate enable covers its port's
+       enable, with a coarse enable that misses an access, gating_01
+   * - P4
+     - A check that each pin's edges match the port's enable fails on a
+       correct coarse-gated pin, which has edges in epoch cycles with no
+       access. Loosened, it no longer tells a gate forced open.
+     - M
+     - Each pin is checked against its own gate's enable, each gate enable
+       against its port's enable (high whenever the port's is), and idle
+       must give no edge. The check must fail with a gate forced open, one
+       forced closed and a coarse enable that misses an access.
+     - gating check on the RTL and the netlists with its three bad inputs,
+       gating_01
+   * - P5
+     - Idle power below release 3.0's in every group can't hold, since the
+       register group keeps its registers and the combinational group gains
+       the gates.
+     - M
+     - The idle total and the macro and clock-network groups must fall, and
+       the other groups are reported with their change.
+     - idle power by group at both grades on the release 3.0 layout,
+       idle_01, and on the gated layout, power_01 and release_3_1

@@ -846,6 +846,11 @@ part and revision, at every port.
      - 32 (indices 0 to 31)
      - 32 (indices 0 to 31)
      - 48 (indices 0 to 47)
+   * - SRAM macro clocks
+     - ungated
+     - ungated
+     - each macro clock pin gated by its port's enable, with no change at
+       any port or register
 
 Where the counts stop, the two ECC counts are independent. One count at
 0xFFFF neither stops nor changes the other, and the event counters
@@ -869,3 +874,22 @@ computed on the decoded line before the output registers, so drain_poison
 changes in the same cycle as the other flags and follows the same
 drain_valid / drain_ready rules.
 
+In functional mode bise_long_reach clocks each SRAM macro port only in
+the cycles in which it is read or written. A macro port does nothing in the
+other cycles, so the gating changes no port, register, reset effect or
+latency, and software sees no difference. The part's idle power is given
+for an idle engine, which is one in which:
+
+- rst_core_n, rst_mem_n and rst_reg_n are released, and the clocks run at
+  the grade's periods;
+- software has written REGION_BASE_LO, REGION_BASE_HI, REGION_LINES and
+  CTRL (LOG_EN and SNP_OPCODE as for the next epoch, START clear) as it does
+  before an epoch, and has not written START, so no epoch is open;
+- no channel carries traffic: m2s_req_valid, m2s_bic_valid,
+  m2s_birsp_valid, m2s_rwd_valid, ha_fence_done_valid, sf_rsp_valid,
+  reg_req and m2s_birsp_pending are low;
+- every neighbour is ready: s2m_bisnp_ready, s2m_ndr_ready, ha_req_ready,
+  ha_rwd_ready, ha_fence_ready, sf_req_ready and drain_ready are high;
+- scan_mode and scan_en are low.
+
+In that state every valid output and reg_ack stay low.

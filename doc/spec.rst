@@ -80,6 +80,11 @@ the period or scale with it. Every other target holds at both grades.
        area at most 38,000 um2 (outline 207.630 x 173.340 um, 35,990.6 um2), and
        one BISnp per cycle with a host of a fixed 20 ns and at least 0.99
        with one of 32 ns (see "Derivative bise_long_reach")
+   * - bise_long_reach power
+     - at each grade, sign-off's workload power at most the base part's, no
+       macro clock edge in an idle engine, and idle power below release
+       3.0's in total and in the macro and clock-network groups (see "Macro
+       clock gating and power")
 
 The port budgets are in the section on sizes and margins below.
 
@@ -1565,7 +1570,9 @@ RTL patch:
   as in the base;
 - sets CT_DEPTH 48;
 - makes the hold queue two banks of 64 entries, as above;
-- sets the part identifier 0x0B15_E48 and METAL_REV 1.
+- sets the part identifier 0x0B15_E48 and METAL_REV 1;
+- gives each macro clock pin a clock gate inside its SRAM wrapper (see
+  "Macro clock gating and power").
 
 A parametric edit of the released files would fail the lock, and a
 generate block around the hold queue's pair would rename its instances and
@@ -1578,6 +1585,281 @@ grade, whose locked limits are the grade's limits with cells at most
 ``bench_host32ns_bisnp_per_cycle`` at least 0.99 beside the base's goals.
 Its hand-off views carry the cell name ``bise_long_reach``, so both parts
 can stand in one library.
+
+Macro clock gating and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 of the derivative draws 13.03 mW more than the base part at
+800 MHz and 16.23 mW more at 1 GHz on sign-off's workload (TT, func mode),
+and most of its power is in the 11 macros. The macro figures rest on the
+kit's typical-only SRAM Liberty and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload power
+     - 800 MHz (mW)
+     - 1 GHz (mW)
+   * - bise, release_2_3
+     - 68.96
+     - 85.90
+   * - bise_long_reach, release_3_0
+     - 81.99
+     - 102.13
+   * - its 11 macros
+     - 65.15
+     - 81.09
+   * - of which the planning figures that sign-off adds for each instance
+     - 28.5
+     - 35.6
+   * - of which from the Liberty views
+     - about 36.6
+     - about 45.5
+
+Almost all of the Liberty share is clock-pin power. The views charge
+1.345 pJ on each edge of a macro clock pin (its rise_power and fall_power),
+whether or not the macro is accessed in that cycle, and in release 3.0
+every macro clock pin hangs on an ungated branch of clk_core. The 16 pins
+at two edges a cycle come to 34.4 mW at 800 MHz and 43.0 mW at 1 GHz, in
+the workload and in an idle engine alike. We therefore give each macro
+clock pin a clock gate that passes its edge only in the cycles in which
+that port is enabled. The planning figures are fixed per instance and do
+not change.
+
+Gates and enables
+^^^^^^^^^^^^^^^^^
+
+The gates sit inside the SRAM wrappers of the derivative's copy of the
+RTL, and the released rtl/ stays as it is. Each gate is the
+``bise_clock_gate`` wrapper around the kit's latch-based ICG, which samples
+its enable while the clock is low, like the block's other clock gates. Its
+test enable is scan_en, so in shift every macro is clocked as before. The
+wrappers gain a ``test_enable`` input and one clock enable per gate:
+
+- ``bise_ram_256x128`` and ``bise_ram_256x64`` have one gate, ``u_gate``,
+  at ``clk``, enabled by ``clock_enable``;
+- ``bise_regfile_32x46`` and ``bise_regfile_64x64`` have ``u_write_gate``
+  at ``wclk``, enabled by ``write_clock_enable``, and ``u_read_gate`` at
+  ``rclk``, enabled by ``read_clock_enable``.
+
+This gives 6 + 8 + 2 = 16 gates. Each gate enable is the net that drives
+its port's enable, so by construction it is high in every cycle in which
+the port is accessed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper instance
+     - macro
+     - pin, gate
+     - gate enable
+     - the same net drives
+   * - ``u_log.g_data_bank[0..3].u_ram``, ``u_log.u_check_bank``,
+       ``u_log.u_metadata_bank``
+     - fakeram_256x128 (4), fakeram_256x64 (2)
+     - clk, u_gate
+     - bank_enable
+     - ce_in
+   * - ``u_bi.u_hold_queue.u_address``, ``u_fields`` (bank 0)
+     - fakeregfile_32x46 (2)
+     - wclk, u_write_gate
+     - write_valid & ~allocate_index[5]
+     - wen_in
+   * -
+     -
+     - rclk, u_read_gate
+     - select_valid & ~select_head[5]
+     - ren_in
+   * - ``u_bi.u_hold_queue.u_address_high``, ``u_fields_high`` (bank 1)
+     - fakeregfile_32x46 (2)
+     - wclk, u_write_gate
+     - write_valid & allocate_index[5]
+     - wen_in
+   * -
+     -
+     - rclk, u_read_gate
+     - select_valid & select_head[5]
+     - ren_in
+   * - ``u_bi.u_tracker.u_address``
+     - fakeregfile_64x64
+     - wclk, u_write_gate
+     - alloc_valid
+     - wen_in
+   * -
+     -
+     - rclk, u_read_gate
+     - issue_now
+     - ren_in
+
+bank_enable is a register of the log, high only in the cycles that use
+the banks. In the hold queue, write_valid is the registered hold decision,
+not the match stage's decision path, allocate_index comes from the
+free-entry encoder, and bit 5 of an entry index picks the bank.
+
+The gate's clock arrives ahead of the macro pin's by the gate's delay, so
+each enable path loses that time. The clock-gating setup and hold checks of
+the new enables are timed at SS at 1 GHz. The enables above are the fine
+ones, and they are used because their paths keep their slack with the
+earlier clock. Should a tracker enable lose it, the coarse enable is
+epoch_open, which is high over every allocation and issue of an epoch (the
+epoch closes only with the tracker idle and no snoop-filter read
+outstanding) and low in idle. A coarse enable of "any entry valid or the
+walker running" is not used. In a one-line region whose answer arrives
+after every earlier line has retired, it is low when the line allocates
+and issues, and both edges are lost (*Burgasa-BISE design review*, row P3).
+
+Each macro does nothing while its enable is low. A fakeram with ce_in low
+neither reads nor writes and rd_out holds, and a fakeregfile port with
+wen_in or ren_in low is idle and rdata_out holds. Passing only the enabled
+edges therefore changes nothing at the ports. The testbench and the
+reference model do not change, equivalence compares the final netlist with
+the patched RTL, the four-state check must see every gate latch known after
+reset, and the scan shift check runs with the gates open in shift.
+
+Clock tree and budgets
+^^^^^^^^^^^^^^^^^^^^^^
+
+Synthesis maps each gate to an ICGx2, which takes 86 to 89 ps into a 25 fF
+macro pin at SS, against 34 to 44 ps for the macro's own clock buffer
+(``clkbuf_macro_*``). Driving the pin, it would put the macro pins about
+55 ps late, near 391 ps against the 350 ps limit, and would need about
+41 ps more hold at FF at each of the 1,010 SRAM inputs (about 800 more hold
+cells against 526 of room). The derivative's tree stage therefore handles a
+gated macro pin as follows:
+
+- its gate takes the place of the macro buffer, where that buffer stands
+  (just outside the macro halo at the pin), and is sized up to ICGx5, the
+  kit's strongest plain ICG;
+- the gate-to-pin net is kept, and the gate's clock input is hung on the
+  tree;
+- gated macros hang their gates on the input net of their group's branch
+  buffer, with no branch buffer, because behind it the gated pins came 23
+  to 40 ps after release 3.0's.
+
+The base's tree stage is unchanged, and its routed DEF stays equal to
+release_2_3's. The clock report lists the arrival of each macro clock pin
+at SS and FF against release 3.0's routed layout, whose arrivals are kept
+as reference tables in ``flow/``, and counts the pins more than 5 ps apart.
+The limits are those of "Clock insertion delay", "Skew" and "Hold":
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit on the gated layout
+     - release 3.0
+   * - clk_core insertion at SS
+     - at most 350 ps
+     - 336.1 ps (13.9 ps of room), macro pins at 305 to 336 ps
+   * - macro clock pin arrival at SS and FF
+     - within 5 ps of release 3.0's
+     -
+   * - skew within each clock and across every crossing pair, SRAM clocks
+       included
+     - at most 80 ps
+     - 30.7 ps within clk_core, 24.4 ps worst pair at SS
+   * - clock-gating setup and hold of the new enables, SS, 1 GHz
+     - slack at least 0
+     -
+   * - hold slack at FF
+     - at least +5.0 ps
+     - +5.0 ps
+   * - cells for hold
+     - at most 3,157
+     - 2,631
+   * - static IR drop
+     - at most 2 %
+     - 1.49 % at 800 MHz, 1.85 % at 1 GHz
+   * - spare reach
+     - every placed register and logic cell within 20 um of a group
+     - met
+
+The planning figures are fixed, so the gating moves the static drop
+little.
+
+Idle power
+^^^^^^^^^^
+
+An idle engine is defined as:
+
+- the clocks at the grade's periods and every reset released;
+- the registers written as software writes them before an epoch
+  (REGION_BASE_LO, REGION_BASE_HI, REGION_LINES, and CTRL with START
+  clear), and no epoch started;
+- no traffic on any channel, with every valid input, reg_req and
+  m2s_birsp_pending low;
+- every neighbour ready, and scan_mode and scan_en low.
+
+The idle stimulus (``scripts/idle_tb.sv``, outside the locked testbench)
+resets every domain, writes and reads back these registers, waits 64 core
+cycles and then holds the state for a window of 2,000 core cycles. It fails
+where a valid output or reg_ack rises in the window, or where the window
+does not hold 2,000 clk_core, 1,000 drain_clk and 500 reg_clk edges.
+
+Idle power is the window's activity on the final netlist, reported by group
+(macros, clock network, registers, combinational, hold cells and spare
+cells) at both grades, with the same tool, corner, parasitics and loads as
+sign-off's power check. The planning figures stand for access power, so the
+idle figure counts each of them at its macro's measured access rate, the
+share of the window's cycles in which ce_in, wen_in or ren_in is high. With
+no macro enabled that is none, and the report says so. Idle power is
+measured first on the release 3.0 layout, which gives the figures to beat,
+and then on the gated layout.
+
+Targets
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 800 MHz
+     - 1 GHz
+   * - sign-off's workload power (power_mw), at most the base part's
+     - 68.96 mW
+     - 85.90 mW
+   * - macro clock edges in the idle window
+     - none
+     - none
+   * - idle power, in total and in the macro and clock-network groups
+     - below release 3.0's
+     - below release 3.0's
+   * - idle power of the registers, combinational, hold-cell and spare
+       groups
+     - reported with the change, no bound
+     - reported with the change, no bound
+
+Every other target stays as in release 3.0. To reach the workload target
+the derivative must shed 13.03 mW at 800 MHz and 16.23 mW at 1 GHz. The
+hold queue's eight clock pins alone draw 8 x 2 x 1.345 pJ a cycle, which is
+17.2 mW at 800 MHz and 21.5 mW at 1 GHz. The workload holds requests in 3
+to 4 % of its cycles, so gated they draw under 0.5 mW, and the log banks
+and the tracker add to the saving. The register group keeps its registers
+and the combinational group gains the gates, so those two and the small
+groups get no bound. After the macros, the largest idle group is named in
+the record with its lever, and it is gated where the RTL already holds it
+idle by an enable and the measured saving exceeds 1 mW.
+
+Gating check
+^^^^^^^^^^^^
+
+Our gating check runs the workload and the idle stimulus on the patched RTL
+and on the final netlist of each grade. At each of the 16 macro clock pins,
+with scan_en low, it checks that:
+
+1. the pin has an edge in every cycle in which its own gate enable is high,
+   and in no other;
+2. the gate enable is high in every cycle in which the port's enable
+   (ce_in, wen_in or ren_in) is high;
+3. no macro clock pin has an edge in the idle window.
+
+A pin is checked against its own gate's enable and not against the port's,
+since a correct coarse-gated pin has edges in cycles with no access. The
+check must be seen to fail with a gate forced open, with one forced closed,
+and with a coarse enable that misses an access. A gate forced open changes
+nothing at the ports, so the testbench cannot catch it and this check does.
+Where sign-off's mutant check reports such a mutant as surviving, the
+record says so.
 
 Verification plan
 -----------------
@@ -1953,7 +2235,9 @@ as its RTL. It keeps the twelve runs and their names, and the base's bench
 stays as released, so the base part's figures do not change. The bench
 package sets CT_DEPTH 48 and HOLD_DEPTH 64, and every fill and count that the
 base bench fixes at 32 is taken from these two instead. Revision 2's checks
-stay as listed under "Revision 2 checks", apart from the ID.
+stay as listed under "Revision 2 checks", apart from the ID. The macro
+clock gating changes nothing at the ports, so it adds no run and changes
+none.
 
 .. list-table::
    :header-rows: 1
@@ -2003,6 +2287,10 @@ Checks of our own
   FF, LEF pins against the DEF, standalone constraints)
 - clock slew at every clock-tree pin at each corner and mode, if the
   constraints limit the slew on clock paths
+- the macro clock gating of bise_long_reach on the patched RTL and the final
+  netlist of each grade (see "Gating check")
+- the idle power of bise_long_reach by group at both grades, against
+  release 3.0's (see "Idle power")
 
 The block is flat, so there is no timing across a hierarchy to check.
 Everything else (the testbench on RTL and netlists, coverage, mutants,
