@@ -34,16 +34,36 @@ proc add_clock_buffer {name master_name input output x y} {
   return $inst
 }
 
+# The clock gate that drives a macro clock pin, if any.
+proc macro_gate {net} {
+  set driver [driver_of $net]
+  if {$driver eq {}} { return {} }
+  set inst [$driver getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+  if {[is_repeater $inst] && [macro_gate [[$inst findITerm A] getNet]] ne {}} {
+    error "a buffer stands between [$inst getName] and the clock gate of a macro pin"
+  }
+  return {}
+}
+
 # SRAM CLOCKS OFF
 # The tree builder would give the macros a tree of their own, balanced apart from the registers. Their clock
-# pins are taken off here and hung on the register tree after it is built.
+# pins are taken off here and hung on the register tree after it is built. A macro pin with a clock gate of
+# its own keeps its gate, and the gate's clock input comes off instead.
 set macro_clocks [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni $macro_clock_pins || [$iterm getNet] eq "NULL"} continue
-    dict lappend macro_clocks $inst [list $iterm [tree_source [$iterm getNet]]]
-    $iterm disconnect
+    set gate [macro_gate [$iterm getNet]]
+    if {$gate ne {}} {
+      set gate_clock [$gate findITerm CLK]
+      dict lappend macro_clocks $inst [list $gate_clock [tree_source [$gate_clock getNet]] $iterm $gate]
+      $gate_clock disconnect
+    } else {
+      dict lappend macro_clocks $inst [list $iterm [tree_source [$iterm getNet]] $iterm {}]
+      $iterm disconnect
+    }
   }
 }
 
@@ -141,16 +161,25 @@ proc macro_leaf {source x y} {
 # The macros that share a feed net hang on a branch buffer of their own, fed from the input of the feed net's
 # driver and placed halfway from that driver to the middle of their clock pins. Hung on the feed net itself,
 # the wires to the log banks loaded it to 61 fF and put the banks 14 ps after the latest register.
+# A clock gate is slower than the macro buffer, so gated macros hang their gates on that branch buffer's input
+# instead. Behind the branch buffer the gated pins came 23 to 40 ps after the ungated layout's.
 set groups [dict create]
+set gated_feeds {}
 dict for {inst entries} $macro_clocks {
-  lassign [lindex $entries 0] iterm source
-  lassign [$iterm getAvgXY] found x y
+  lassign [lindex $entries 0] iterm source pin gate
+  lassign [$pin getAvgXY] found x y
   lassign [macro_leaf $source $x $y] leaf_net leaf_source leaf_driver
-  dict lappend groups [[$leaf_driver findITerm A] getNet] [list $x $y]
+  set feed [[$leaf_driver findITerm A] getNet]
+  dict lappend groups $feed [list $x $y]
+  if {$gate ne {}} { lappend gated_feeds $feed }
 }
 set branches [dict create]
 dict for {feed points} $groups {
   set feed_driver [[driver_of $feed] getInst]
+  if {$feed in $gated_feeds} {
+    dict set branches $feed [[$feed_driver findITerm A] getNet]
+    continue
+  }
   lassign [$feed_driver getLocation] driver_x driver_y
   set x [expr {round(($driver_x + [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])) / 2)}]
   set y [expr {round(($driver_y + [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])) / 2)}]
@@ -160,17 +189,34 @@ dict for {feed points} $groups {
   dict set branches $feed $branch_net
 }
 
+# A gated macro pin takes its gate where the buffer would stand, as the kit's strongest plain clock gate, and
+# keeps its gate-to-pin net.
 set handle [open $reports/cts_macro_clocks.txt w]
 dict for {inst entries} $macro_clocks {
-  lassign [lindex $entries 0] iterm source
-  lassign [$iterm getAvgXY] found x y
+  lassign [lindex $entries 0] iterm source pin gate
+  lassign [$pin getAvgXY] found x y
   lassign [macro_leaf $source $x $y] leaf_net leaf_source leaf_driver
   set feed [dict get $branches [[$leaf_driver findITerm A] getNet]]
-  set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
-  set net [new_net ${name}_net]
   set box [$inst getBBox]
   set outside [expr {round(($macro_halo + 0.5) * $dbu)}]
-  set buffer_x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $outside - 1000 : [$box xMax] + $outside}]
+  set west [expr {$x < ([$box xMin] + [$box xMax]) / 2}]
+  if {$gate ne {}} {
+    foreach entry $entries {
+      lassign $entry gate_clock source pin gate
+      lassign [$pin getAvgXY] found pin_x pin_y
+      $gate swapMaster [find_master $macro_clock_gate]
+      set width [[$gate getMaster] getWidth]
+      $gate setLocation [expr {$west ? [$box xMin] - $outside - $width : [$box xMax] + $outside}] $pin_y
+      $gate setPlacementStatus PLACED
+      $gate_clock connect $feed
+      puts $handle [format "%-45s gate %-45s fed from %-30s beside %-30s feed at %.1f ps" "[[$pin getInst] getName]/[[$pin getMTerm] getName]" \
+                      [$gate getName] [$feed getName] [$leaf_driver getName] [dict get $feed_arrivals $leaf_driver]]
+    }
+    continue
+  }
+  set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+  set net [new_net ${name}_net]
+  set buffer_x [expr {$west ? [$box xMin] - $outside - 1000 : [$box xMax] + $outside}]
   add_clock_buffer $name $macro_clock_buffer $feed $net $buffer_x $y
   foreach entry $entries { [lindex $entry 0] connect $net }
   puts $handle [format "%-45s fed from %-30s beside %-30s feed at %.1f ps" [$inst getName] [$feed getName] \

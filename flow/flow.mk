@@ -183,20 +183,26 @@ $(PNR_DIR)/$(TOP).gds: $(FINAL_DB) flow/stream_gds.py
 # CLOCK REPORT
 # Insertion, skew and crossing-pair arrival on the routed layout, one corner a session, with extracted wires,
 # under the functional constraints of each speed grade (no prefix for 800 MHz, 1ghz_ for 1 GHz).
+# A part whose macro clocks are compared with an earlier layout names that layout's arrivals as
+# CLOCK_REFERENCE_PREFIX, followed by the corner.
+CLOCK_REFERENCE_PREFIX ?=
+CLOCK_REFERENCE_FILES := $(if $(CLOCK_REFERENCE_PREFIX),$(CLOCK_REFERENCE_PREFIX)slow.txt $(CLOCK_REFERENCE_PREFIX)fast.txt)
+
 define clock_report
 	PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=$(PNR_THREADS) CLOCK_DB=$(FINAL_DB) CLOCK_CORNER=$(2) \
 	    CLOCK_SDC=constraints/bise_$(1)func.sdc CLOCK_PARASITICS=extract CLOCK_REPORT=$@.new \
+	    CLOCK_REFERENCE=$(if $(CLOCK_REFERENCE_PREFIX),$(CLOCK_REFERENCE_PREFIX)$(2).txt) \
 	    $(PNR_EXE) -no_init -exit scripts/clock_report.tcl > $(PNR_DIR)/clock_$(1)$(2).log 2>&1 \
 	    || { mv -f $@.new $@.failed; tail -5 $(PNR_DIR)/clock_$(1)$(2).log; exit 1; }
 	mv -f $@.new $@
 endef
 
 $(PNR_DIR)/reports/clock_slow.txt $(PNR_DIR)/reports/clock_fast.txt: $(PNR_DIR)/reports/clock_%.txt: \
-    $(FINAL_DB) scripts/clock_report.tcl flow/settings.tcl
+    $(FINAL_DB) scripts/clock_report.tcl flow/settings.tcl $(CLOCK_REFERENCE_FILES)
 	$(call clock_report,,$*)
 
 $(PNR_DIR)/reports/clock_1ghz_slow.txt $(PNR_DIR)/reports/clock_1ghz_fast.txt: $(PNR_DIR)/reports/clock_1ghz_%.txt: \
-    $(FINAL_DB) scripts/clock_report.tcl flow/settings.tcl
+    $(FINAL_DB) scripts/clock_report.tcl flow/settings.tcl $(CLOCK_REFERENCE_FILES)
 	$(call clock_report,1ghz_,$*)
 
 # REFERENCE REGISTERS

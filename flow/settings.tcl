@@ -175,6 +175,8 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 40                  ;# ps, half the skew limit, the rest for routing and corners
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_gate ICGx5_ASAP7_75t_L   ;# a macro pin's own clock gate, in place of that buffer
+set macro_arrival_tolerance 5.0      ;# ps, a gated macro pin's arrival against the ungated layout's
 set macro_branch_buffer BUFx24_ASAP7_75t_L
 set macro_feed_reach 20.0              ;# um beyond the nearest leaf within which a macro takes the earliest feed
 set forwarded_ports {drain_clk drain_* reg_clk reg_*}   ;# forwarded clock and the ports timed against it

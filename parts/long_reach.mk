@@ -52,7 +52,7 @@ long-reach-pins:
 LR_PNR_DIR := $(LR_DIR)/pnr
 LR_MAKE = $(LR_SYNTH_MAKE) PNR_DIR=$(LR_PNR_DIR) PNR_PART=flow/long_reach.tcl PNR_PINS=flow/pins_long_reach.csv \
     DFT_DIR=$(LR_DIR)/dft HANDOFF_DIR=$(BUILD)/handoff_long_reach VIEWS_DIR=views/long_reach SDC_PART=bise \
-    XCHECK_PLUSARGS=+identifier=0B15E481
+    XCHECK_PLUSARGS=+identifier=0B15E481 CLOCK_REFERENCE_PREFIX=flow/macro_clocks_release_3_0_
 
 long-reach-%: $(LR_SRC)/files.f
 	$(LR_MAKE) $*

@@ -142,6 +142,50 @@ foreach entry [lrange $ranked 0 19] {
 }
 if {$over} { fail [format "%d crossing pairs over %d ps, worst %.1f ps" $over $skew_limit [lindex $ranked 0 0]] }
 
+# MACRO CLOCK PINS
+# Each macro clock pin's arrival, and where a reference report is given, its change from that report's.
+set reference [dict create]
+if {[info exists ::env(CLOCK_REFERENCE)] && $::env(CLOCK_REFERENCE) ne ""} {
+  set handle [open $::env(CLOCK_REFERENCE)]
+  set section 0
+  foreach line [split [read $handle] \n] {
+    if {[string match "macro clock pins*" $line]} { set section 1; continue }
+    if {$section && [regexp {^macro\s+(\S+)\s+(-?[0-9.]+)} $line -> pin time]} { dict set reference $pin $time }
+  }
+  close $handle
+  if {![dict size $reference]} { fail "no macro clock pin in $::env(CLOCK_REFERENCE)" }
+}
+note ""
+note [format "macro clock pins%s" [expr {[dict size $reference] ? ", against [file tail $::env(CLOCK_REFERENCE)], at most $macro_arrival_tolerance ps apart" : ""}]]
+set macro_pins 0
+set macro_misses 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $macro_clock_pins || [$iterm getNet] eq "NULL"} continue
+    set pin [sta::db_to_sta_pin $iterm]
+    set name [get_full_name $pin]
+    set time [arrival $pin]
+    if {$time eq {}} { fail "$name has no rising clock arrival"; continue }
+    incr macro_pins
+    if {[dict exists $reference $name]} {
+      set change [expr {$time - [dict get $reference $name]}]
+      note [format "macro %-60s %8.1f %8.1f %+7.1f" $name $time [dict get $reference $name] $change]
+      if {abs($change) > $macro_arrival_tolerance} { incr macro_misses }
+      dict unset reference $name
+    } else {
+      note [format "macro %-60s %8.1f" $name $time]
+    }
+  }
+}
+if {!$macro_pins} { fail "no macro clock pin found" }
+dict for {name time} $reference { fail "$name of the reference is not in the design" }
+# Pins apart from the reference are counted and listed, not failed: the limits are the insertion, skew and
+# crossing pairs above.
+if {[info exists ::env(CLOCK_REFERENCE)] && $::env(CLOCK_REFERENCE) ne ""} {
+  note "[expr {$macro_misses ? {MISS } : {}}]macro pins more than $macro_arrival_tolerance ps from the reference: $macro_misses of $macro_pins"
+}
+
 # CLOCK SLEW
 # Measured only where the mode's constraints limit the slew of clock paths.
 set limited 0
