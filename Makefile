@@ -30,6 +30,8 @@ equivalence: $(EQ_DIR)/pass
 model:
 	$(MAKE) -C model
 include $(wildcard scripts/checks.mk)
+include $(wildcard scripts/gating.mk)
+include $(wildcard scripts/idle.mk)
 include tests/counters/counters.mk
 include tests/metal_rev2/mutants.mk
 

@@ -52,15 +52,16 @@ long-reach-pins:
 LR_PNR_DIR := $(LR_DIR)/pnr
 LR_MAKE = $(LR_SYNTH_MAKE) PNR_DIR=$(LR_PNR_DIR) PNR_PART=flow/long_reach.tcl PNR_PINS=flow/pins_long_reach.csv \
     DFT_DIR=$(LR_DIR)/dft HANDOFF_DIR=$(BUILD)/handoff_long_reach VIEWS_DIR=views/long_reach SDC_PART=bise \
-    XCHECK_PLUSARGS=+identifier=0B15E481 CLOCK_REFERENCE_PREFIX=flow/macro_clocks_release_3_0_
+    XCHECK_PLUSARGS=+identifier=0B15E481 CLOCK_REFERENCE_PREFIX=flow/macro_clocks_release_3_0_ \
+    IDLE_REFERENCE=flow/idle_power_release_3_0.txt
 
 long-reach-%: $(LR_SRC)/files.f
 	$(LR_MAKE) $*
 
 # CHECKS
 # The base layout's checks on the derivative's layout, the static drop at its floorplan, the bench in four
-# states at both grades, and the hold cells against the base's bar of 2,750 scaled by the registers of the
-# first synthesis (15,302 against 13,328).
+# states at both grades, the macro clock gating, the idle power against release 3.0's, and the hold cells
+# against the base's bar of 2,750 scaled by the registers of the first synthesis (15,302 against 13,328).
 LR_HOLD_BAR := 3157
 
 .PHONY: long-reach-build long-reach-checks long-reach-hold long-reach-handoff long-reach-views-update
@@ -80,6 +81,7 @@ long-reach-checks: long-reach-build
 	$(LR_MAKE) eco clock-report shift-report check-floorplan route-markers spare-reach ir-floorplan || status=1; \
 	$(LR_MAKE) dft-checks DFT_DB=$(LR_PNR_DIR)/8_eco.odb || status=1; \
 	$(LR_MAKE) bench-4state BENCH4_GRADES="design_long_reach.json design_long_reach_1ghz.json" || status=1; \
+	$(LR_MAKE) gating-rtl gating-netlist idle-power || status=1; \
 	$(MAKE) --no-print-directory long-reach-hold || status=1; \
 	exit $$status
 
@@ -100,10 +102,12 @@ handoff: long-reach-handoff
 endif
 
 # CONTINUOUS INTEGRATION
-# The derivative's function checks, its flow through placement with the floorplan, scan and spare checks, the
-# static drop at its floorplan, the equivalence of its placed netlist with its RTL, and its early sign-off.
+# The derivative's function checks, its macro clock gating on the RTL, its flow through placement with the
+# floorplan, scan and spare checks, the static drop at its floorplan, the equivalence of its placed netlist
+# with its RTL, and its early sign-off.
 .PHONY: long-reach-check
 long-reach-check: $(LR_SRC)/files.f
 	signoff run signoff/$(LR_TOP).toml --only $(CI_CHECKS) --out $(CI_DIR)/function_long_reach -j $(THREADS)
 	signoff run signoff/$(LR_TOP)_1ghz.toml --only lock,design,bench --out $(CI_DIR)/function_long_reach_1ghz -j $(THREADS)
+	$(LR_MAKE) gating-rtl
 	$(LR_MAKE) CI_DIR=$(LR_DIR)/ci place ir-floorplan check-equivalence check-early check-floorplan dft-checks check-spares
