@@ -1733,8 +1733,8 @@ gated macro pin as follows:
 - the gate-to-pin net is kept, and the gate's clock input is hung on the
   tree;
 - gated macros hang their gates on the input net of their group's branch
-  buffer, with no branch buffer, because behind it the gated pins came 23
-  to 40 ps after release 3.0's.
+  buffer, with no branch buffer, because behind it the gated pins came 20
+  to 43 ps after release 3.0's at the tree stage.
 
 The base's tree stage is unchanged, and its routed DEF stays equal to
 release_2_3's. The clock report lists the arrival of each macro clock pin

@@ -162,7 +162,7 @@ proc macro_leaf {source x y} {
 # driver and placed halfway from that driver to the middle of their clock pins. Hung on the feed net itself,
 # the wires to the log banks loaded it to 61 fF and put the banks 14 ps after the latest register.
 # A clock gate is slower than the macro buffer, so gated macros hang their gates on that branch buffer's input
-# instead. Behind the branch buffer the gated pins came 23 to 40 ps after the ungated layout's.
+# instead. Behind the branch buffer the gated pins came 20 to 43 ps after the ungated layout's at this stage.
 set groups [dict create]
 set gated_feeds {}
 dict for {inst entries} $macro_clocks {
