@@ -464,4 +464,30 @@ behind it.
      - 0
      - 1,734 (notch only)
      - 18,886 / 53.7 % (derivative)
-
+   * - idle_01
+     - 5072401
+     - idle power of the release 3.0 layout by group at both grades, 44.01 / 54.65 mW (macros 35.85 / 44.46); the idle stimulus and power script seen to fail on ten bad inputs
+     -
+     -
+     -
+     -
+     -
+     -
+   * - power_01
+     - 0dabdf4
+     - 16 macro clock gates and the hold queue's list gate laid out; four tree-stage arrangements, the gates on the branch buffers' input net taken; workload power 58.53 mW at 800 MHz, idle 8.40 / 10.13 mW; macro pins within 5 ps of release 3.0's missed
+     - +182.9 (800 MHz)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 1,734 (notch only)
+     - 18,898 / 53.7 %
+   * - gating_01
+     - 0dabdf4
+     - gating check on the RTL and both grades' final netlist, 16 of 16 pins, no violation in the workload, release and idle runs; seen to fail with a gate forced open, one forced closed, a coarse enable that misses an access and a bypassed gate
+     -
+     -
+     -
+     -
+     -
+     -

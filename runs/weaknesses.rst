@@ -1,0 +1,130 @@
+Known weaknesses
+================
+
+The open items of every part and revision, with the run that shows each.
+The README lists the main ones.
+
+bise_long_reach macro clock gating (release 3.1)
+------------------------------------------------
+
+- The macro clock pins do not keep release 3.0's arrivals within 5 ps. On
+  the final layout they lie from 10.9 ps earlier to 11.1 ps later at SS and
+  from 13.4 ps earlier to 4.0 ps later at FF. The tree under the gates is
+  built anew with each placement and moves by about 10 ps, and a clock
+  gate's delay does not scale over the corners as the buffer's did, so a pin
+  matched at SS misses at FF. Four tree-stage arrangements were tried
+  (power_01). The limits that the arrivals serve hold: clk_core insertion,
+  skew, the crossing pairs, hold at FF and the hold-cell count.
+- In the idle stimulus 34,019 nets stay unknown in four states for the whole
+  window (registers without a reset and the logic behind them). They have no
+  transition and are taken at duty 0.5. The idle power script reproduces
+  sign-off's parasitics and grouping but was not run on sign-off's workload
+  activity, and it keeps the ``when`` of the clock gates' output arcs, which
+  sign-off's copies drop (idle_01).
+- The gating check runs zero-delay with the specify blocks off, so a gate's
+  glitch in real timing would not show. A gate forced open changes nothing
+  at the ports, so only the gating check catches it, not the bench
+  (gating_01).
+- The workload never reaches the hold queue's upper bank. test=release
+  covers its four pins in the gating check.
+- After the macros and the hold queue's list registers, the largest idle
+  group is still the registers (3.97 mW at 800 MHz). Its next parts that the
+  RTL holds by an enable are the walker's read entries (0.84 mW) and the
+  output queues' storage (about 0.75 mW), each under 1 mW, so they were left
+  ungated (power_01).
+
+Earlier releases
+----------------
+
+- The bench's twelve runs never reach 0xFFFF, so the ECC counts'
+  saturation is checked on the RTL by the counter unit bench alone and on
+  the spare cells by the equivalence check. The unit bench drives its own
+  event pulses, so the real event path (a toggle on clk_mem edges) is
+  covered only at low counts. A saturated count still clocks with scan_en
+  high, untested (``runs/bench_2_3.rst``).
+- Two flipped metadata bits in one line escape the parity in both revisions
+  and leave unpoisoned. Every metadata error the bench places is one bit.
+- Revision 2's configurations list under [frozen] ``layers`` the layers that
+  must stay (V7 to M9), because sign-off holds the listed layers unchanged.
+  The layers the ECO changes (M1 to M7, V1 to V6) are named in the reason
+  and bounded by nets_rerouted, 28, the ECO stage's changed nets
+  (``runs/signoff_09.rst``).
+- The DRC deck's stock markers rise from 60,181 to 60,188 on revision 2
+  (M4.S.5 +4, V5.M6.AUX.2 +3), in rules that sign-off does not judge. They
+  were not traced to the rerouted nets.
+- Revision 2's uncorrectable count enable keeps 74.6 ps of setup at SS and
+  1 GHz as the flow reads it, through two NOR2x1 up to 34 um apart. A later
+  metal fix near the counters should budget against it.
+- The router marks all 867 pins on the two notch edges, 1,734 markers, as if
+  the notch were an obstruction. OpenROAD's checker finds nothing on the
+  smallest such case and sign-off's DRC passes, so the fault is the
+  router's (``tools/README.rst``, ``runs/route_11.rst``). Pins set back
+  72 nm cleared the markers but would let the link layer reach into the
+  block, so the pins stay on the outline as a 'tool:' row and
+  ``scripts/route_markers.py`` fails on any other marker. The layouts of
+  releases 2.0, 2.1 and 2.2 gave the same result. The abutment with the link
+  layer is unchecked, for want of its view.
+- The DRC deck's output holds 60,181 markers in rules that sign-off does not
+  judge. On the release 1.0 layout 16,851 of its 59,669 were V7.M8.AUX.2 on
+  every V7 of the grid, which the deck's coding flags under any horizontal
+  M8 (``runs/route_11.rst``). The other rules were not traced.
+- Beyond the spares and what they carry, 201 hold cells (within their bar)
+  and 98 other cells, 41 um2 in all, follow the netlist that synthesis made
+  with the metal revision field (1,665 SLVT cells against 744, the
+  estimate's latest path moved to the tracker). Without spares it needs
+  3,017 hold cells, 785 of them between two gated branches of the log's
+  tree, so the count of 2,696 rests on the tree the spares happen to give,
+  54 under the bar (``runs/spares_01.rst``).
+- Hold at FF reads +7.2 ps in sign-off, 2.8 ps under the flow's 10 ps
+  margin, and +10.1 ps in the flow, whose hold repair no longer pads ends
+  that meet the margin. The margin was kept for a parent that times the
+  block flat and reads its hold a few ps worse, and 7.2 ps leaves less room
+  for that.
+- The timing model's minimum period at SS reads 4.2 ps over the block's,
+  since the layout tool's model removes less common clock pessimism where
+  the worst register path starts and ends on one leaf. The view check
+  allows the model up to 1 % of the period over the block's, never under it.
+- The spare groups carry one clk_reg group and twelve clk_mem groups, so a
+  metal fix that needs a divided-clock flop elsewhere must route to them.
+  Their reach is measured to each group's middle, not to each spare cell.
+- SRAM timing rests on typical-only Liberty views with a 10 % derate, and
+  SRAM power on those views and planning figures, so every path through a
+  macro and the power and IR figures are estimates.
+- The scan test covers shift only, not capture.
+- The bench's m2s_req_ready alternation check is skipped while 28 or more
+  requests may be held, so a fault with 24 to 27 held would pass. The
+  first-line latency after rst_mem_n is timed only where a line at least 12
+  core cycles old waits in the log. The epoch's close is checked where a
+  BIRspI closes it, not an empty snoop-filter answer
+  (``runs/bench_2_2.rst``).
+- At 1 GHz a host that answers in 20 ns gives 0.942 BISnp per cycle, as the
+  rate formula foretells (0.941, *Burgasa-BISE specification*,
+  "Conflict-table depth"). CT_DEPTH 32 keeps one BISnp per cycle only for
+  hosts within 18 cycles at the bench's snoop filter, and bise_long_reach
+  has CT_DEPTH 48 for this reason.
+- bise_long_reach's static drop at 1 GHz is 12.95 mV of the 14 mV limit
+  (1.85 %), at the VDD pin of the hold queue's ``u_fields`` register file,
+  where four register files stand in two columns beside the tracker. It was
+  left as it is; a denser north-arm grid is the lever if the macro power or
+  the chip's share of the drop grows (``runs/signoff_12.rst``).
+- bise_long_reach's hold at FF reads +5.0 ps in sign-off, 5 ps under the
+  flow's margin (base +7.2 ps).
+- No spare group of bise_long_reach qualified for clk_reg flops (66
+  clk_core, 12 clk_mem groups), so a metal fix there that needs a clk_reg
+  flop must use a clk_core spare and route its clock or resynchronize.
+- The derivative's bench measures exactly the formula's 1.0 for every fixed
+  host, so it would not notice a loop that lost its two spare entries at
+  32 ns and 1 GHz. Its eight release chains put entries n and n + 32 on the
+  same line, so a bank mix-up shows only in the nine-line fills of test=full
+  and the full-queue check. The stall check covers a full queue, not the
+  interface's early fall of m2s_req_ready. Every run passed at seeds 1 to
+  20 at both grades in the four-state simulator (``runs/bench_3_0.rst``).
+- The second hold-queue bank cost 1,019 cells and 355 registers, twice the
+  plan's estimate of 500 cells (``runs/long_reach_01.rst``).
+- The DRC deck's stock markers on bise_long_reach number 65,253, in rules
+  that sign-off does not judge; they were not traced.
+- The standalone SDCs are resolved at SS. At FF sign-off's reference
+  register for the clk_core budgets arrives 2.3 ps (late) and 2.0 ps
+  (early) before the one written (refreg_01), so a parent that times them
+  at FF reads input hold and output setup up to that much better than
+  sign-off.
