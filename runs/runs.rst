@@ -491,3 +491,12 @@ behind it.
      -
      -
      -
+   * - signoff_13
+     - 5072401
+     - record runs of the gated bise_long_reach and bise_long_reach_1ghz, SIGNOFF PASS each, every own check of the derivative passes; workload power 58.53 / 72.79 mW
+     - +182.9 / +52.9
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 1,734 (notch only)
+     - 18,898 / 53.7 %

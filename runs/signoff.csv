@@ -64,19 +64,19 @@ bise_long_reach,bench_host32ns_reply_cycles,26
 bise_long_reach,bench_host_reply_cycles,12
 bise_long_reach,bench_snoop_filter_cycles,3
 bise_long_reach,bench_writebacks_per_cycle,0.5
-bise_long_reach,cell_area_um2,11220.7
+bise_long_reach,cell_area_um2,11233.4
 bise_long_reach,core_area_um2,35172.4
 bise_long_reach,die_area_um2,35990.6
 bise_long_reach,excepted_endpoints,16
 bise_long_reach,exceptions,10
-bise_long_reach,hold_slack_ns,0.004989
+bise_long_reach,hold_slack_ns,0.009114
 bise_long_reach,max_delays_ns,11.25
 bise_long_reach,period_ns,1.25
-bise_long_reach,power_mw,81.9919
-bise_long_reach,setup_slack_ns,0.199085
-bise_long_reach,synth_cells,52066
-bise_long_reach,timed_endpoints,62693
-bise_long_reach,wire_length_um,751633
+bise_long_reach,power_mw,58.5281
+bise_long_reach,setup_slack_ns,0.182852
+bise_long_reach,synth_cells,51820
+bise_long_reach,timed_endpoints,62722
+bise_long_reach,wire_length_um,743498
 bise_long_reach_1ghz,bench_bisnp_per_cycle,1
 bise_long_reach_1ghz,bench_cycles,3252
 bise_long_reach_1ghz,bench_drain_lines_per_mem_cycle,1
@@ -92,19 +92,19 @@ bise_long_reach_1ghz,bench_host32ns_reply_cycles,32
 bise_long_reach_1ghz,bench_host_reply_cycles,12
 bise_long_reach_1ghz,bench_snoop_filter_cycles,3
 bise_long_reach_1ghz,bench_writebacks_per_cycle,0.5
-bise_long_reach_1ghz,cell_area_um2,11220.7
+bise_long_reach_1ghz,cell_area_um2,11233.4
 bise_long_reach_1ghz,core_area_um2,35172.4
 bise_long_reach_1ghz,die_area_um2,35990.6
 bise_long_reach_1ghz,excepted_endpoints,16
 bise_long_reach_1ghz,exceptions,10
-bise_long_reach_1ghz,hold_slack_ns,0.004989
+bise_long_reach_1ghz,hold_slack_ns,0.009114
 bise_long_reach_1ghz,max_delays_ns,11
 bise_long_reach_1ghz,period_ns,1
-bise_long_reach_1ghz,power_mw,102.134
-bise_long_reach_1ghz,setup_slack_ns,0.064814
-bise_long_reach_1ghz,synth_cells,52066
-bise_long_reach_1ghz,timed_endpoints,62693
-bise_long_reach_1ghz,wire_length_um,751633
+bise_long_reach_1ghz,power_mw,72.7929
+bise_long_reach_1ghz,setup_slack_ns,0.052852
+bise_long_reach_1ghz,synth_cells,51820
+bise_long_reach_1ghz,timed_endpoints,62722
+bise_long_reach_1ghz,wire_length_um,743498
 bise_metal_rev2,bench_bisnp_per_cycle,1
 bise_metal_rev2,bench_cycles,3280
 bise_metal_rev2,bench_drain_lines_per_mem_cycle,1
