@@ -555,12 +555,19 @@ the ports is the base's except what this section names.
    * - notch
      - 90.180 x 51.030 um from (100.170, 122.310)
      - 90.180 x 51.030 um from (117.450, 122.310)
+   * - macro clocks
+     - ungated
+     - each of the 16 macro clock pins gated by its port's enable, with no
+       change at the ports
    * - power on the workload, TT, 800 MHz / 1 GHz
      - 68.96 / 85.90 mW
-     - 81.99 / 102.13 mW (macros 65.15 / 81.09 mW, estimate)
+     - 58.53 / 72.79 mW (macros 42.89 / 53.26 mW, estimate)
+   * - idle power, TT, 800 MHz / 1 GHz (the idle engine of the interface)
+     - not measured
+     - 8.40 / 10.13 mW, no macro clock edge
    * - static IR drop, VDD, 800 MHz / 1 GHz
      - 1.16 / 1.44 %
-     - 1.49 / 1.85 %
+     - 0.58 / 0.72 %
 
 The pins keep their names, edges, layers and order. The 867 pins on the two
 notch edges move 17.280 um east with the notch, so they keep their places
@@ -569,7 +576,9 @@ derivative as it abuts the base. The west-edge pins and the drain pins keep
 their places from the south-west corner. The clocks, resets, constraints,
 port budgets and scan ports are the base's, and the standalone SDCs of the
 derivative are written from the base's constraints. The figures are those
-of run signoff_12, which the release run release_3_0 gave again.
+of run signoff_13 (release 3.1, with the macro clock gates); release 3.0's
+were 81.99 / 102.13 mW on the workload, 44.01 / 54.65 mW idle and
+1.49 / 1.85 % static drop.
 
 Power
 -----
