@@ -1752,7 +1752,7 @@ The limits are those of "Clock insertion delay", "Skew" and "Hold":
      - at most 350 ps
      - 336.1 ps (13.9 ps of room), macro pins at 305 to 336 ps
    * - macro clock pin arrival at SS and FF
-     - within 5 ps of release 3.0's
+     - within 5 ps of release 3.0's (missed, see ``signoff/pending``)
      -
    * - skew within each clock and across every crossing pair, SRAM clocks
        included
@@ -1843,8 +1843,9 @@ idle by an enable and the measured saving exceeds 1 mW.
 Gating check
 ^^^^^^^^^^^^
 
-Our gating check runs the workload and the idle stimulus on the patched RTL
-and on the final netlist of each grade. At each of the 16 macro clock pins,
+Our gating check runs the workload, the bench's release run (which fills
+the hold queue's upper bank, idle in the workload) and the idle stimulus on
+the patched RTL and on the final netlist of each grade. At each of the 16 macro clock pins,
 with scan_en low, it checks that:
 
 1. the pin has an edge in every cycle in which its own gate enable is high,

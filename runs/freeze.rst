@@ -106,6 +106,18 @@ Changes after the freeze
      - a host that answers within 32 ns needs a loop of up to 46 cycles at
        1 GHz, past CT_DEPTH 32 and the 32-entry queue; the specification's
        section on the derivative derives both sizes
+   * - 85f1134, 0dabdf4
+     - bise_long_reach's patch gives each of the 16 macro clock pins a clock
+       gate inside its SRAM wrapper (log banks by bank_enable, hold-queue
+       register files by each bank's write and read enable, the tracker's
+       by alloc_valid and issue_now, scan_en as test enable), and puts the
+       hold queue's list registers on a gate enabled by an append or a
+       release; nothing changes at the ports, and rtl/ and tb/ stay as
+       released
+     - every macro clock pin ran ungated at 1.345 pJ an edge, so the
+       derivative drew 13.03 / 16.23 mW more than the base part on the
+       workload and 44.01 / 54.65 mW idle (idle_01); gated it draws
+       58.53 / 72.79 mW and 8.40 / 10.13 mW (power_01, signoff_13)
 
 Synthesis at CT_DEPTH 32, before and after the tracker change:
 

@@ -1,5 +1,5 @@
 signoff_13: record runs of the gated bise_long_reach at both grades
-==================================================================
+===================================================================
 
 The layout of power_01 (sources of commit 0dabdf4, views of commit
 e8ae69e, and later commits up to 5072401, none of which changes the
