@@ -6,6 +6,34 @@ release commit from a clean checkout with an empty build folder and runs the
 sign-off command with its release bars. The record of each run is in
 ``runs/`` under its name. The releases are listed newest first.
 
+Release 3.1, macro clock gating on bise_long_reach
+--------------------------------------------------
+
+Release 3.0's derivative drew 81.99 mW at 800 MHz and 102.13 mW at 1 GHz on
+the workload, 13.03 / 16.23 mW over the base part, and 44.01 / 54.65 mW idle
+(idle_01), because every macro clock pin ran ungated at 1.345 pJ an edge.
+Release 3.1 gives each of its 16 macro clock pins a clock gate inside the
+SRAM wrapper, enabled by that port's own enable, and the hold queue's list
+registers a gate enabled by an append or a release (commits 85f1134 and
+0dabdf4, ``runs/freeze.rst``). Nothing changes at the ports, and the bench
+and reference model are as released.
+
+The tree stage puts each gate in the place of the macro's buffer, as an
+ICGx5 on the branch buffer's input net; behind the branch buffer the pins
+came 20 to 43 ps late. The base's tree is unchanged and its routed DEF and
+revision 2's stayed equal to release_2_3's. On the same outline and pins
+the derivative draws 58.53 / 72.79 mW on the workload and 8.40 / 10.13 mW
+idle with no macro clock edge (power_01). Setup is +182.9 / +52.9 ps at SS,
+hold +9.1 ps at FF, clk_core insertion 331.4 ps, 2,917 hold cells against
+3,157 and the static drop 0.58 / 0.72 %. The gating check passes on the RTL
+and the final netlists and fails on a gate forced open, one forced closed
+and a coarse enable that misses an access (gating_01). The macro pins do
+not keep release 3.0's arrivals within 5 ps, which stays open in
+``signoff/pending``. The record runs are signoff_13.
+
+The release run release_3_1 signed off all six configurations with the
+release bars from a clean checkout (``runs/release_3_1.rst``).
+
 Release 3.0, the derivative bise_long_reach
 -------------------------------------------
 

@@ -500,3 +500,12 @@ behind it.
      - 0
      - 1,734 (notch only)
      - 18,898 / 53.7 %
+   * - release_3_1
+     - 60a5f5d
+     - release run from a clean checkout with the release bars, SIGNOFF PASS for all six configurations, own checks (gating and idle power included) and hand-off of every part and revision pass, base and revision 2 DEFs and masks equal to release_2_3's, the derivative's DEF equal to signoff_13's
+     - +182.9 / +52.9 (derivative), +202.2 / +72.2 (base)
+     - 0
+     - +9.1 (derivative, FF), +7.2 (base)
+     - 0
+     - 1,734 (notch only)
+     - 18,898 / 53.7 % (derivative)
