@@ -102,16 +102,17 @@ Earlier releases
   "Conflict-table depth"). CT_DEPTH 32 keeps one BISnp per cycle only for
   hosts within 18 cycles at the bench's snoop filter, and bise_long_reach
   has CT_DEPTH 48 for this reason.
-- bise_long_reach's static drop at 1 GHz is 12.95 mV of the 14 mV limit
-  (1.85 %), at the VDD pin of the hold queue's ``u_fields`` register file,
-  where four register files stand in two columns beside the tracker. It was
-  left as it is; a denser north-arm grid is the lever if the macro power or
-  the chip's share of the drop grows (``runs/signoff_12.rst``).
-- bise_long_reach's hold at FF reads +5.0 ps in sign-off, 5 ps under the
-  flow's margin (base +7.2 ps).
-- No spare group of bise_long_reach qualified for clk_reg flops (66
-  clk_core, 12 clk_mem groups), so a metal fix there that needs a clk_reg
-  flop must use a clk_core spare and route its clock or resynchronize.
+- In release 3.0 bise_long_reach's static drop at 1 GHz was 12.95 mV of
+  the 14 mV limit (1.85 %), at the VDD pin of the hold queue's ``u_fields``
+  register file (``runs/signoff_12.rst``). With the macro clocks gated it is
+  5.0 mV (0.72 %, signoff_13); the grid was not changed, so a denser
+  north-arm grid stays the lever if the macro power grows.
+- bise_long_reach's hold at FF read +5.0 ps in sign-off in release 3.0 and
+  +9.1 ps in release 3.1, under the flow's 10 ps margin (base +7.2 ps).
+- In release 3.0 no spare group of bise_long_reach qualified for clk_reg
+  flops (66 clk_core, 12 clk_mem groups). The release 3.1 layout has one
+  (63 clk_core, 13 clk_mem, 1 clk_reg), so a clk_reg fix far from it must
+  still route to it.
 - The derivative's bench measures exactly the formula's 1.0 for every fixed
   host, so it would not notice a loop that lost its two spare entries at
   32 ns and 1 GHz. Its eight release chains put entries n and n + 32 on the
@@ -121,8 +122,9 @@ Earlier releases
   20 at both grades in the four-state simulator (``runs/bench_3_0.rst``).
 - The second hold-queue bank cost 1,019 cells and 355 registers, twice the
   plan's estimate of 500 cells (``runs/long_reach_01.rst``).
-- The DRC deck's stock markers on bise_long_reach number 65,253, in rules
-  that sign-off does not judge; they were not traced.
+- The DRC deck's stock markers on bise_long_reach number 65,253 in
+  release 3.0 and 66,188 in release 3.1, in rules that sign-off does not
+  judge; they were not traced.
 - The standalone SDCs are resolved at SS. At FF sign-off's reference
   register for the clk_core budgets arrives 2.3 ps (late) and 2.0 ps
   (early) before the one written (refreg_01), so a parent that times them
