@@ -8,7 +8,7 @@ hazards. Only faults that could be shown with a failing case were kept. Every
 one of them was fixed in the plan, and the fixes are written into the
 *Burgasa-BISE specification* and the *Burgasa-BISE interface*. Severity S
 means the design would fail in function or sign-off, M means a wrong figure or
-a weaker design.
+a weaker design, and L means a check that bounds less than it appears to.
 
 Later work that changes the architecture is reviewed the same way, and its
 rows are added here.
@@ -781,3 +781,86 @@ Each finding below was fixed in the plan.
        the other groups are reported with their change.
      - idle power by group at both grades on the release 3.0 layout,
        idle_01, and on the gated layout, power_01 and release_3_1
+
+Revision 3 of bise review
+-------------------------
+
+Revision 3 steps every layer of the base part. It carries revision 2's
+behaviour in its RTL, gates its 12 macro clock pins by access and has a full
+set of spares again, on the base's outline and pins. Its plan was checked
+before the first run for faults in ordinary operation, at limits, errors and
+mode changes, and against the budgets, with the records that it cites. The
+recomputed figures held:
+
+- 54.9 / 68.4 mW of workload power, from the derivative's measured enable
+  rates on the base's 12 clock pins, against the plan's 55 / 68 mW;
+- about 7.5 / 9.1 mW of idle power;
+- clk_core insertion with the derivative's tree arrangement;
+- the enables, which all come from registers.
+
+Each finding below was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 4 34 24
+
+   * -
+     - failing case
+     - sev
+     - fix
+     - covered by
+   * - S1
+     - Release 2.2's layout keeps 54 hold cells of room (2,696 of 2,750),
+       and that count rests on the tree its spares gave (3,017 without
+       spares, 2,682 to 2,990 over eight tree variants). The derivative's
+       gated layouts needed 455 and then 286 more than its ungated one,
+       mostly at input ports, which on the base comes to about 2,982, over
+       the bar. A list gate on about 550 flops would save about 0.77 /
+       0.96 mW, under the 1 mW bar, and add hold paths between gated and
+       ungated registers.
+     - S
+     - The hold cells are budgeted by endpoint class from release 2.2's
+       split (929 SRAM, 471 scan, 862 input port, 419 register, 15 other),
+       each class with a lever and a reserve, and counted by class at the
+       tree stage before routing. The list gate is measured first and left
+       out unless it clears 1 mW, and its hold cells count against the
+       budget.
+     - hold cells by class at the tree stage and on the routed layout
+       (``make rev3-hold-report``), rev3_01 and signoff_14; the list-gate
+       decision, listgate_01; idle power by group
+   * - S2
+     - Release 2.2's layers still have 1,199 free spares. Their next metal
+       fix would raise METAL_REV from 2 to 3 and read 0x0B15_E003, the value
+       planned for revision 3's new layers, so two dies with different
+       layers, spare maps and fixes would read one ID.
+     - M
+     - ID bits 3:0 hold the part's revision, from one table per part in the
+       interface document, and each value is used once across all base
+       layers of the part. Revision 3 takes 3, and the next fix of release
+       2.2's layers takes 4.
+     - the register test of every bench run (ID by revision); the revision
+       table of *Burgasa-BISE interface*, "Metal revisions"
+   * - S3
+     - CI took 18.3 minutes at release 3.1, and revision 3's function
+       checks, flow through placement, equivalence and early sign-off add
+       about 7, about 25 against the aim of 20. make signoff took 166
+       minutes with six configurations and would come near 225 with eight.
+     - M
+     - The parts' chains run side by side in CI and in make signoff, and
+       the measured times are recorded. If CI still takes more than about
+       20 minutes, the released parts keep lock, design and bench in CI and
+       their flow through placement moves to make signoff.
+     - CI time on a clean clone; the release run's time, release_4_0
+   * - S4
+     - Idle power is the project's own figure, not a figure of the sign-off
+       run, so a goal on it in a sign-off configuration bounds nothing. The
+       derivative's idle script bounds only against release 3.0's table and
+       takes no absolute total.
+     - L
+     - power_mw stays a goal in revision 3's configurations. The idle
+       bounds (below release 2.3's in total and in the macro and
+       clock-network groups, and a total of at most 8.40 / 10.13 mW) live
+       in the idle script that make signoff runs.
+     - the idle power check on revision 3's final netlist at both grades in
+       make signoff (``make rev3-idle-power``), seen to fail on a bad input,
+       idle_03

@@ -442,8 +442,11 @@ A metal fix uses the map as follows:
   elsewhere has to route to that group.
 - The metal revision is raised with each metal change: the nets of the
   METAL_REV bits that change move to the other tie cell of their pair
-  (``metal_rev[N]`` lines in the map, ``used`` and ``free``). Software
-  matches ID bits 31:4 only.
+  (``metal_rev[N]`` lines in the map, ``used`` and ``free``). The new value
+  is the next free one in the part's revision table (*Burgasa-BISE
+  interface*, "Metal revisions"), so the next fix of release 2.2's layers
+  reads 4, since revision 3's layers hold 3. Software matches ID bits 31:4
+  only.
 
 A fix is a scripted stage on the released database, signed off with a
 configuration of its own. Metal revision 2 below is the first.
@@ -579,6 +582,47 @@ derivative are written from the base's constraints. The figures are those
 of run signoff_13 (release 3.1, with the macro clock gates); release 3.0's
 were 81.99 / 102.13 mW on the workload, 44.01 / 54.65 mW idle and
 1.49 / 1.85 % static drop.
+
+Revision 3
+----------
+
+Revision 3 is a new set of base layers for ``bise``, on every mask
+(*Burgasa-BISE specification*, "Revision 3 of bise"). It keeps the cell
+name ``bise``, the outline, the signal pins and the supply pins of the base
+part, so it drops into the base's place. Its behaviour at the ports is that
+of metal revision 2, and it gates each of its 12 macro clock pins by access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision 3
+   * - cell name, outline, pins, supply pins
+     - as the base part (190.350 x 173.340 um, notch 90.180 x 51.030 um from
+       (100.170, 122.310))
+   * - hand-off LEF
+     - equal to the base's in size, pin names, directions, layers and
+       shapes, with obstructions that may differ (``make rev3-dropin``)
+   * - ID
+     - 0x0B15_E003
+   * - behaviour
+     - metal revision 2's, in the RTL
+   * - macro clocks
+     - gated by access and stopped in an idle engine, with no change at the
+       ports
+   * - power on the workload, TT, 800 MHz / 1 GHz
+     - at most 58.53 / 72.79 mW (goal)
+   * - idle power, TT, 800 MHz / 1 GHz (the idle engine of the interface)
+     - at most 8.40 / 10.13 mW
+   * - timing models
+     - revision 3's own (``views/rev3/``)
+   * - spare map
+     - revision 3's own, ``views/rev3/bise_spares.csv``
+
+The chip's floorplan and top-level routing do not change. The timing model
+is built from revision 3's own layout, so the chip is timed again with it.
+The power figures are revision 3's targets. The measured ones are recorded
+in runs/ once its layout is signed off.
 
 Power
 -----

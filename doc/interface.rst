@@ -539,7 +539,7 @@ On clk_mem, timed against drain_clk, south edge, western half.
      - out
      - 1
      - poison as received (bise revision 1); the line can't be trusted
-       (bise revision 2 and bise_long_reach, see "Metal revisions")
+       (bise revisions 2 and 3 and bise_long_reach, see "Metal revisions")
    * - drain_data
      - out
      - 512
@@ -640,11 +640,11 @@ Register map
      - ID
      - RO
      - 0x0B15_E001 (bise revision 1), 0x0B15_E002 (bise revision 2),
-       0x0B15_E481 (bise_long_reach)
+       0x0B15_E003 (bise revision 3), 0x0B15_E481 (bise_long_reach)
      - bits 31:4 block identifier, which names the part (0x0B15_E00 for
        bise, 0x0B15_E48 for bise_long_reach) and which software matches
-       alone; bits 3:0 METAL_REV, 1 in each part's base layers and changed
-       only by a metal revision
+       alone; bits 3:0 METAL_REV, which holds the part's revision (see
+       "Metal revisions")
    * - 0x04
      - CTRL
      - RW
@@ -725,8 +725,8 @@ Register map
      - RO
      - 0
      - bits 15:0 corrected lines, bits 31:16 uncorrectable lines; each
-       count wraps (bise revision 1) or stops at 0xFFFF (bise revision 2
-       and bise_long_reach)
+       count wraps (bise revision 1) or stops at 0xFFFF (bise revisions 2
+       and 3 and bise_long_reach)
 
 Bits 0 to 3 of STATUS are live, so STATUS reads 0x0000_0004 (LOG_EMPTY)
 after reset. LOG_EMPTY and LOG_FULL count the lines written to the log banks.
@@ -769,39 +769,55 @@ or n+2 is still logged, and one transferred at n+3 or later is not.
 Metal revisions
 ---------------
 
-The engine comes as two parts, each with base layers of its own: ``bise``
-and the derivative ``bise_long_reach``, which is built for hosts that answer
-a BISnp within 32 ns. A part is built in metal revisions of its base layers.
-Software tells the parts apart by ID bits 31:4 and the revisions of one part
-by bits 3:0 (METAL_REV).
+The engine comes as two parts: ``bise`` and the derivative
+``bise_long_reach``, which is built for hosts that answer a BISnp within
+32 ns. Software tells the parts apart by ID bits 31:4 and the revisions of
+one part by bits 3:0. The field keeps the name METAL_REV, but it holds the
+part's revision, and a revision is either a new set of base layers or a
+metal fix of earlier layers. Each part allocates its values from one table,
+and each value is used once across all base layers of the part, so that two
+dies with different layers or fixes never read the same ID. The field comes
+from four tie-cell pairs, so a metal fix can set any value.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - revision
+     - revision (METAL_REV)
      - ID
-     - bits 31:4
-     - METAL_REV
+     - layers
    * - bise
      - 1
      - 0x0B15_E001
-     - 0x0B15_E00
-     - 1
+     - release 2.2's base layers
    * - bise
      - 2
      - 0x0B15_E002
-     - 0x0B15_E00
-     - 2
+     - metal fix of release 2.2's layers
+   * - bise
+     - 3
+     - 0x0B15_E003
+     - revision 3's base layers, new on every mask
+   * - bise
+     - 4
+     - reserved
+     - the next metal fix of release 2.2's layers, which still have 1,199
+       free spares
    * - bise_long_reach
      - 1
      - 0x0B15_E481
-     - 0x0B15_E48
-     - 1
+     - its first base layers
 
-bise_long_reach carries the behaviour of bise revision 2 from its first
-layers. Everything that the next table does not name is the same in every
-part and revision, at every port.
+Values that the table does not list are not allocated. Bits 31:4 read
+0x0B15_E00 in every revision of bise, so software that matches them alone
+takes revision 3 as bise.
+
+bise revision 3 and bise_long_reach carry the behaviour of bise revision 2
+from their first layers. Everything that the next table does not name is
+the same in every part and revision, at every port. In particular nothing
+else at the ports of bise revision 3 changes: its pins, clocks, resets,
+timing budgets and every rule of this document are those of bise
+revision 2.
 
 .. list-table::
    :header-rows: 1
@@ -809,10 +825,12 @@ part and revision, at every port.
    * - field
      - bise revision 1
      - bise revision 2
+     - bise revision 3
      - bise_long_reach revision 1
    * - ID
      - 0x0B15_E001
      - 0x0B15_E002
+     - 0x0B15_E003
      - 0x0B15_E481
    * - CNT_ECC bits 15:0 (corrected lines)
      - counts every drained line with a corrected error and wraps from
@@ -820,24 +838,30 @@ part and revision, at every port.
      - counts every such line up to 0xFFFF and then stays at 0xFFFF until
        rst_core_n
      - as revision 2
+     - as revision 2
    * - CNT_ECC bits 31:16 (uncorrectable lines)
      - counts every drained line with an uncorrectable error and wraps
      - counts up to 0xFFFF and stays there until rst_core_n
+     - as revision 2
      - as revision 2
    * - drain_poison
      - the poison bit as it was logged with the line
      - the logged poison bit OR drain_ecc_uncorrectable OR drain_meta_error
        of the same line
      - as revision 2
+     - as revision 2
    * - drain_ecc_corrected, drain_ecc_uncorrectable, drain_meta_error
      - as in the drain port table
+     - unchanged
      - unchanged
      - unchanged
    * - the seven 32-bit event counters
      - wrap
      - unchanged, they still wrap
      - unchanged, they still wrap
+     - unchanged, they still wrap
    * - hold queue depth (the rule "Full hold queue" of M2S Req)
+     - 32
      - 32
      - 32
      - 64
@@ -845,19 +869,22 @@ part and revision, at every port.
        once, BITag indices in use)
      - 32 (indices 0 to 31)
      - 32 (indices 0 to 31)
+     - 32 (indices 0 to 31)
      - 48 (indices 0 to 47)
    * - SRAM macro clocks
      - ungated
      - ungated
-     - each macro clock pin gated by its port's enable, with no change at
-       any port or register
+     - each of the 12 macro clock pins gated by its port's enable, with no
+       change at any port or register
+     - each of the 16 macro clock pins gated by its port's enable, with no
+       change at any port or register
 
 Where the counts stop, the two ECC counts are independent. One count at
 0xFFFF neither stops nor changes the other, and the event counters
 (CNT_DRAINED among them) go on counting every line. A count at 0xFFFF means 65,535 or
 more lines, so software reads it as a lower bound.
 
-In bise revision 2 and in bise_long_reach a line is drained with
+In bise revisions 2 and 3 and in bise_long_reach a line is drained with
 drain_poison set whenever its data or its stored metadata can't be trusted:
 
 - a line that was logged poisoned (the MemWr carried poison);
@@ -874,11 +901,11 @@ computed on the decoded line before the output registers, so drain_poison
 changes in the same cycle as the other flags and follows the same
 drain_valid / drain_ready rules.
 
-In functional mode bise_long_reach clocks each SRAM macro port only in
-the cycles in which it is read or written. A macro port does nothing in the
-other cycles, so the gating changes no port, register, reset effect or
-latency, and software sees no difference. The part's idle power is given
-for an idle engine, which is one in which:
+In functional mode bise revision 3 and bise_long_reach clock each SRAM
+macro port only in the cycles in which it is read or written. A macro port
+does nothing in the other cycles, so the gating changes no port, register,
+reset effect or latency, and software sees no difference. Their idle power
+is given for an idle engine, which is one in which:
 
 - rst_core_n, rst_mem_n and rst_reg_n are released, and the clocks run at
   the grade's periods;

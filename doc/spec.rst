@@ -20,7 +20,9 @@ about 52,000 placed cells and nine SRAM macros, and binned at two speed
 grades, 800 MHz and 1 GHz. Its one sizing parameter is ``CT_DEPTH``, the
 number of conflict-table entries (32 planned, 16 to 48 allowed). A derivative
 part, ``bise_long_reach``, is built from the same sources with CT_DEPTH 48
-and a 64-entry hold queue (see "Derivative bise_long_reach").
+and a 64-entry hold queue (see "Derivative bise_long_reach"). Revision 3
+of ``bise`` is a new set of base layers for the base part on its outline and
+pins (see "Revision 3 of bise").
 
 Targets
 -------
@@ -85,6 +87,17 @@ the period or scale with it. Every other target holds at both grades.
        macro clock edge in an idle engine, and idle power below release
        3.0's in total and in the macro and clock-network groups (see "Macro
        clock gating and power")
+   * - revision 3 of bise
+     - every target of the base layout above, at both grades on its own
+       base layers, on the base's outline (190.350 x 173.340 um) and pins,
+       with a hand-off LEF whose size and pins equal the base's, at most
+       2,750 cells for hold and hold slack at FF of at least +7.2 ps (see
+       "Revision 3 of bise")
+   * - revision 3 power
+     - sign-off's workload power at most 58.53 mW at 800 MHz and 72.79 mW at
+       1 GHz, no macro clock edge in an idle engine, idle power below release
+       2.3's in total and in the macro and clock-network groups, and an idle
+       total of at most 8.40 mW at 800 MHz and 10.13 mW at 1 GHz
 
 The port budgets are in the section on sizes and margins below.
 
@@ -1862,6 +1875,367 @@ nothing at the ports, so the testbench cannot catch it and this check does.
 Where sign-off's mutant check reports such a mutant as surviving, the
 record says so.
 
+Revision 3 of bise
+------------------
+
+Revision 3 is an all-layer stepping of ``bise``. It has new masks on every
+layer and keeps the base's outline and pins, so it drops into the base's
+place on the chip. It carries metal revision 2's
+behaviour in its RTL, gates each of its 12 macro clock pins by access as
+bise_long_reach does, and has a full set of spare groups again. In every
+respect that this section does not name, revision 3 follows the rest of this
+specification as release 2.2's layout does.
+
+Release 3.1 signed off bise_long_reach with its 16 macro clock pins gated,
+at 58.53 mW (800 MHz) and 72.79 mW (1 GHz) on the workload and 8.40 /
+10.13 mW idle, with 11 macros and 15,302 registers. The base part has 9
+macros and 13,328 registers but still draws 68.96 / 85.90 mW (release_2_3),
+53.30 / 66.33 mW of it in the macros, because its 12 macro clock pins edge
+in every cycle. Its revision 2 mends two faults in metal on 8 of the spares
+of release 2.2's layers, which keep 1,199 free spares for later fixes.
+
+Changes from release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Against release 2.2's layers, revision 3 changes four things:
+
+- Behaviour. The two fixes that revision 2 makes in metal on 8 spares are
+  in the RTL. Each ECC count stops at 0xFFFF, and drain_poison is the logged
+  poison OR the line's uncorrectable flag OR its metadata parity error (see
+  "Metal revision 2"). Every other port behaves as in release 2.2.
+- ID. Bits 3:0 now hold the part's revision, and the tie pairs give 3, so
+  the ID reads 0x0B15_E003. Bits 31:4 still name bise. *Burgasa-BISE
+  interface*, "Metal revisions", allocates the values.
+- Macro clocks. Each of the 12 macro clock pins gets a clock gate of its
+  own (see "Macro clock gates").
+- Spares. A full set of spare groups is placed again by the rules of "Spare
+  cells and metal revision", on the 20 um reach lattice with its denser
+  strips, with clk_mem groups along the drain and a clk_reg group among the
+  register logic, and with the four tie-cell pairs of the revision field.
+  The groups of the new layout are listed in its spare map
+  (``views/rev3/bise_spares.csv``).
+
+The top module stays ``bise``, so every view carries the base's cell name.
+The outline stays 190.350 x 173.340 um with the 90.180 x 51.030 um notch,
+and every pin, the macro places and the power grid stay as in release 2.2.
+The layout uses the base's flow and settings, with scan chains ordered by
+clock leaf, one delay cell per short SRAM input, hold repair only where the
+margin is missed and the scripted ECO stage for the last fixes. The hand-off
+LEF must equal the base's in size, pin names, directions, layers and
+shapes, so that the chip's top-level routing does not change. Only the
+obstructions may differ.
+
+The released rtl/ and tb/, revision 2's patches and the derivative's patches
+stay as they are. The base's and revision 2's routed DEFs and masks
+therefore stay equal to release_2_3's, and the derivative's to
+release_3_1's, and a change to a shared flow script must keep them so.
+Revision 3 is a copy of the released sources in the build folder, to which
+make applies revision 2's patches from ``eco/`` and then revision 3's own
+(``parts/rev3/rtl.patch`` and ``tb.patch``), each without fuzz. The bench
+patch changes only the expected ID, so the bench is revision 2's and its
+figures compare.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each gate is a ``bise_clock_gate`` inside the SRAM wrapper, as in the
+derivative, with scan_en on its test_enable. In shift every gate is open and
+every macro is clocked as in release 2.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro instance
+     - pin
+     - gate instance
+     - enable
+   * - ``u_log.g_data_bank[0..3].u_ram.u_macro``
+     - clk
+     - ``u_log.g_data_bank[0..3].u_ram.u_gate``
+     - bank_enable
+   * - ``u_log.u_check_bank.u_macro``
+     - clk
+     - ``u_log.u_check_bank.u_gate``
+     - bank_enable
+   * - ``u_log.u_metadata_bank.u_macro``
+     - clk
+     - ``u_log.u_metadata_bank.u_gate``
+     - bank_enable
+   * - ``u_bi.u_hold_queue.u_address.u_macro``
+     - wclk
+     - ``u_bi.u_hold_queue.u_address.u_write_gate``
+     - write_valid
+   * -
+     - rclk
+     - ``u_bi.u_hold_queue.u_address.u_read_gate``
+     - select_valid
+   * - ``u_bi.u_hold_queue.u_fields.u_macro``
+     - wclk
+     - ``u_bi.u_hold_queue.u_fields.u_write_gate``
+     - write_valid
+   * -
+     - rclk
+     - ``u_bi.u_hold_queue.u_fields.u_read_gate``
+     - select_valid
+   * - ``u_bi.u_tracker.u_address.u_macro``
+     - wclk
+     - ``u_bi.u_tracker.u_address.u_write_gate``
+     - alloc_valid
+   * -
+     - rclk
+     - ``u_bi.u_tracker.u_address.u_read_gate``
+     - issue_now
+
+The base's hold queue has one bank, so its enables carry no bank bit. Each
+enable is the net that drives its port's own enable, and it covers every
+access for the reason given in "Gates and enables" of "Macro clock gating
+and power". Every enable comes from a register.
+
+Clock tree
+~~~~~~~~~~
+
+The tree stage takes the arrangement that release 3.1 chose. Each gate is
+an ICGx5 on the input net of its macro branch buffer, placed where that
+buffer stood, with the gate-to-pin net kept and the gate's clock input hung
+on the tree. Revision 3 sets no target on the arrival of a single macro pin,
+since release 3.1 showed that the tree under the gates moves by about 10 ps
+with each placement (runs/power_01.rst). The clock report lists each macro
+pin's arrival at SS and FF, and the figures below are measured at the tree
+stage, before routing, and again in sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 2.2 layout (signoff_08)
+   * - clk_core insertion at SS
+     - at most 350 ps
+     - 331.1 ps (18.9 ps of room)
+   * - clk_mem and clk_reg insertion at SS
+     - at most 420 ps
+     - 336.3 and 310.6 ps
+   * - skew within each clock, macro pins counted
+     - at most 80 ps
+     - 33.4 / 30.5 / 9.3 ps (clk_core / clk_mem / clk_reg) at SS
+   * - every crossing pair, SRAM clocks included
+     - at most 80 ps
+     - 29.2 ps at SS, 19.7 ps at FF
+   * - hold slack at FF
+     - at least +7.2 ps in sign-off
+     - +7.2 ps
+   * - clock-gating setup and hold of the 12 enables, SS, 1 GHz
+     - slack at least 0
+     -
+
+The gate's clock arrives ahead of the macro pin's, so each enable path
+loses the gate's delay. Of the 12 enables the tracker's read gate is timed
+first, since it had the least setup slack on the derivative (212 ps).
+
+Hold-cell budget
+~~~~~~~~~~~~~~~~
+
+The gates stand where the buffers stood, so the hold need at the SRAM inputs
+moves with each pin's arrival at FF. Release 2.2's layout keeps 54 hold
+cells of room under its bar (2,696 of 2,750), and that count rests on the
+tree its spares happened to give: 3,017 without spares and 2,682 to 2,990
+over eight tree variants (runs/spares_01.rst). The derivative's gated
+layouts needed 455 and then 286 cells more than its ungated one, mostly at
+input ports, and 286 more on the base would give about 2,982. We therefore
+budget the hold cells by endpoint class before layout, each class with a
+reserve and a lever:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint class
+     - release 2.2 layout
+     - budget
+     - reserve
+     - lever
+   * - SRAM data and address inputs
+     - 929
+     - 950
+     - 21
+     - the one delay cell per short SRAM input is sized to its need, and the
+       gate stands beside the pins where the buffer stood
+   * - scan hops
+     - 471
+     - 475
+     - 4
+     - the chains are ordered again by clock leaf after the tree is built
+   * - input ports
+     - 862
+     - 880
+     - 18
+     - one delay cell between the port and its port buffer serves every
+       endpoint of the port
+   * - register to register
+     - 419
+     - 430
+     - 11
+     - repair only where the margin is missed, and no new gated register
+       branch unless its power saving pays for its hold cells
+   * - other (output ports, scan enables, mixed)
+     - 15
+     - 15
+     - 0
+     -
+   * - all
+     - 2,696
+     - 2,750
+     - 54
+     -
+
+``make rev3-hold-report`` counts the cells by class and by the stage that
+added them, so the classes are read at the tree stage and on the routed
+layout. ``make rev3-checks`` fails where the total exceeds 2,750. Hold at FF
+in sign-off stays at least +7.2 ps, release 2.3's figure.
+
+Register gating
+~~~~~~~~~~~~~~~
+
+After the macros, a register group is gated only where the RTL already
+holds it by an enable and its measured idle saving exceeds 1 mW at 800 MHz.
+The hold cells that its new gated branch costs count against the budget
+above. The hold queue's list registers are measured first. They are about
+550 flops at 32 entries, and the derivative's 1,073 saved 1.50 mW at
+800 MHz and 1.88 mW at 1 GHz, so about 0.77 / 0.96 mW is expected here,
+under the bar. The decision is recorded in run listgate_01.
+
+Workload power
+~~~~~~~~~~~~~~
+
+Sign-off adds each macro's planning figure whatever its activity, 25.5 mW
+at 800 MHz and 31.9 mW at 1 GHz for the base's nine macros (see "IR drop"),
+so gating saves only the share from the Liberty views. That share is almost
+all clock-pin power. At 1.345 pJ on each edge, the 12 ungated pins draw
+25.8 mW at 800 MHz and 32.3 mW at 1 GHz. The macro figures rest on the
+kit's typical-only SRAM Liberty and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload power
+     - 800 MHz (mW)
+     - 1 GHz (mW)
+   * - bise, release_2_3
+     - 68.96
+     - 85.90
+   * - its nine macros
+     - 53.30
+     - 66.33
+   * - bise_long_reach, release_3_1
+     - 58.53
+     - 72.79
+   * - revision 3, estimate from the derivative's measured change
+     - about 55
+     - about 68
+   * - revision 3, recomputed from the derivative's enable rates on the
+       base's 12 clock pins
+     - 54.9
+     - 68.4
+   * - target for revision 3 (goal on power_mw)
+     - at most 58.53
+     - at most 72.79
+
+The target is the derivative's release 3.1 figure, which a part with fewer
+macros, registers and macro clock pins must meet on the same workload. It is a goal on
+sign-off's power_mw in revision 3's two configurations. A figure more than
+2 mW above the estimate is explained in its run record.
+
+Idle bounds
+~~~~~~~~~~~
+
+The idle engine, its stimulus and the idle power script are the
+derivative's (see "Idle power" of "Macro clock gating and power"). Idle
+power is our own figure, not a figure of the sign-off run, so a goal on it
+in a sign-off configuration would bound nothing. Its bounds therefore live
+in the idle script that make signoff runs on revision 3's final netlist at
+both grades (``make rev3-idle-power``), which fails where:
+
+- a macro clock pin has an edge in the idle window;
+- the total, the macro group or the clock-network group is not below
+  release 2.3's;
+- the total exceeds 8.40 mW at 800 MHz or 10.13 mW at 1 GHz, the
+  derivative's release 3.1 figures.
+
+The reference is release 2.3's table, written on release 2.3's layout by
+the same script and committed as ``flow/idle_power_release_2_3.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - idle power, TT
+     - release 2.3, 800 MHz (mW)
+     - release 2.3, 1 GHz (mW)
+     - bound for revision 3
+   * - macros (estimate)
+     - 26.98
+     - 33.44
+     - below release 2.3's
+   * - clock network
+     - 2.65
+     - 3.31
+     - below release 2.3's
+   * - registers
+     - 4.35
+     - 5.43
+     - reported with the change
+   * - combinational
+     - 0.02
+     - 0.02
+     - reported with the change
+   * - hold cells
+     - 0.00
+     - 0.00
+     - reported with the change
+   * - spare cells
+     - 0.13
+     - 0.16
+     - reported with the change
+   * - total
+     - 34.13
+     - 42.36
+     - below release 2.3's, and at most 8.40 / 10.13
+
+We expect about 7.5 mW at 800 MHz and 9.1 mW at 1 GHz. Nearly all of
+release 2.3's idle macro power is the 12 pins' clock-pin power, which the
+gates remove.
+
+Checks of revision 3
+~~~~~~~~~~~~~~~~~~~~
+
+- The gating check of "Gating check" runs on revision 3 at all 12 macro
+  clock pins, on the patched RTL in CI and on the final netlists of both
+  grades in make signoff. It must be seen to fail with a gate forced open
+  and with one forced closed (run gating_02).
+- The drop-in check (``make rev3-dropin``) compares the hand-off LEF with
+  the base's committed one in size, pin names, directions, layers and
+  shapes, and lets the obstructions differ. It must be seen to fail on a
+  moved pin.
+- The base's own checks run on revision 3's layout with the base's bars.
+  These are the four-state check, the scan shift check with the gates open
+  in shift, the hold-cell count, the spare reach, the floorplan check, the
+  clock report and the static drop at the floorplan.
+- Revision 3 is signed off under two configurations of its own, one per
+  grade, whose locked limits equal the grade's (cells at most 100,000, die
+  area at most 35,000 um2 and the rate goals). The power goal is ours, in
+  the configurations, not in the lock.
+
+Run time
+~~~~~~~~
+
+CI took 18.3 minutes at release 3.1. Revision 3's function checks, its flow
+through global placement, its equivalence check and its early sign-off add
+about 7 minutes, about 25 against the aim of 20. make signoff took 166
+minutes with six configurations and comes to about 225 with eight. The
+parts' chains therefore run side by side in CI and in make signoff, within
+15 cores and 48 GiB, and the measured times go in the run records. If CI
+still takes more than about 20 minutes, the released parts, whose sources
+are locked, keep lock, design and bench in CI, and their flow through
+placement moves to make signoff.
+
 Verification plan
 -----------------
 
@@ -2292,6 +2666,9 @@ Checks of our own
   netlist of each grade (see "Gating check")
 - the idle power of bise_long_reach by group at both grades, against
   release 3.0's (see "Idle power")
+- on revision 3 of bise, the gating check, the idle power against release
+  2.3's and its absolute bounds, the hold cells by class and the hand-off
+  LEF against the base's (see "Checks of revision 3")
 
 The block is flat, so there is no timing across a hierarchy to check.
 Everything else (the testbench on RTL and netlists, coverage, mutants,
