@@ -22,6 +22,7 @@ include $(wildcard flow/flow.mk)
 include $(wildcard flow/handoff.mk)
 include $(wildcard eco/metal_rev2.mk)
 include $(wildcard parts/long_reach.mk)
+include $(wildcard parts/rev3.mk)
 
 synth: $(SYN_NETLIST)
 
@@ -38,14 +39,35 @@ include tests/metal_rev2/mutants.mk
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command on the sources, the flow through placement, the equivalence of
 # the placed netlist with the RTL, the early sign-off of the placed design, the project's own
-# floorplan, scan and cell-mix checks, and the bench in four states. Each step stops the run when it fails.
+# floorplan, scan and cell-mix checks, and the bench in four states. The base part with its metal revision,
+# the derivative and revision 3 run as three lanes side by side, each with CI_LANE_THREADS threads and a log of
+# its own in CI_DIR; within a lane each step stops the lane when it fails.
 CI_DIR ?= $(BUILD)/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_LANES ?= check-base long-reach-check rev3-check
+CI_LANE_THREADS ?= 5
 
-.PHONY: check check-function check-early check-equivalence check-spares
-check: check-function counters-bench metal-rev2-mutants bench-4state place check-equivalence check-early check-floorplan \
-    dft-checks check-spares long-reach-check
+.PHONY: check check-base check-function check-early check-equivalence check-spares
+check:
+	rm -rf $(CI_DIR)/lanes
+	mkdir -p $(CI_DIR)/lanes
+	start=$$(date +%s); \
+	for lane in $(CI_LANES); do \
+	    { $(MAKE) --no-print-directory THREADS=$(CI_LANE_THREADS) $$lane > $(CI_DIR)/lanes/$$lane.log 2>&1; \
+	      echo $$? > $(CI_DIR)/lanes/$$lane.status; \
+	      echo "$$lane ended after $$(( $$(date +%s) - start )) s"; } & \
+	done; \
+	wait; \
+	status=0; for lane in $(CI_LANES); do \
+	    echo "== lane $$lane, log $(CI_DIR)/lanes/$$lane.log"; cat $(CI_DIR)/lanes/$$lane.log; \
+	    test "$$(cat $(CI_DIR)/lanes/$$lane.status 2>/dev/null)" = 0 || { echo "lane $$lane: FAIL"; status=1; }; \
+	done; \
+	echo "lanes ended after $$(( $$(date +%s) - start )) s"; \
+	test $$status = 0 || { echo "CHECK FAIL"; exit 1; }
 	@echo "CHECK PASS"
+
+check-base: check-function counters-bench metal-rev2-mutants bench-4state place check-equivalence check-early check-floorplan \
+    dft-checks check-spares
 
 # Coverage and mutants once a revision, at 800 MHz; the 1 GHz grade runs the same bench at its own clk_core
 # period. Revision 2 runs on the patched copy of the sources.
@@ -63,6 +85,8 @@ check-equivalence: $(PNR_DIR)/3_place.odb
 check-spares: $(PNR_DIR)/3_place.odb
 	$(MAKE) spare-reach SPARE_DEF=$(PNR_DIR)/3_place.def
 
+# A part whose configurations carry another name than its top gives it as SIGNOFF_NAME.
+SIGNOFF_NAME ?= $(TOP)
 check-early: $(PNR_DIR)/3_place.odb
-	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_place.def --out $(CI_DIR)/early
-	signoff run signoff/$(TOP)_1ghz.toml --early $(PNR_DIR)/3_place.def --out $(CI_DIR)/early_1ghz
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(PNR_DIR)/3_place.def --out $(CI_DIR)/early
+	signoff run signoff/$(SIGNOFF_NAME)_1ghz.toml --early $(PNR_DIR)/3_place.def --out $(CI_DIR)/early_1ghz

@@ -123,7 +123,7 @@ metal-rev2-checks: metal-rev2-build
 
 # SIGN-OFF AND HAND-OFF
 # make signoff and make handoff take both revisions, the base first; a sub-make of a revision or part takes neither.
-ifeq ($(REV2_SUBMAKE)$(LR_SUBMAKE),)
+ifeq ($(REV2_SUBMAKE)$(LR_SUBMAKE)$(R3_SUBMAKE),)
 SIGNOFF_CONFIGS += $(REV2_CONFIGS)
 SIGNOFF_MORE_CHECKS += metal-rev2-checks
 signoff: metal-rev2-build

@@ -249,18 +249,42 @@ route-markers: $(FINAL_DB)
 	    --markers $(ROUTE_MARKER_REPORTS) --report $(PNR_DIR)/reports/route_markers.txt
 
 # SIGN-OFF
-# Everything is built to GDS, then the sign-off command and the project's own checks run. Their failures are
-# the next work. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-# Both speed grades are signed off on the one layout, one whole run at a time.
+# Everything is built to GDS first. Then the configurations are signed off in SIGNOFF_LANES runs side by side,
+# each with SIGNOFF_JOBS jobs, while the project's own checks run in a lane of their own; each writes its log to
+# SIGNOFF_LOGS, and the end of every log is shown when all have ended. Two runs take about 13 GiB each, so two
+# lanes and the checks stay within the machine's 48 GiB. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and
+# then the configurations run one at a time, since each run rewrites that file.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS ?= $(TOP) $(TOP)_1ghz
 SIGNOFF_MORE_CHECKS ?=
+SIGNOFF_LANES ?= 2
+SIGNOFF_JOBS ?= 6
+SIGNOFF_LOGS ?= $(BUILD)/signoff_logs
 signoff: $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/bise_route.jpg
-	status=0; for config in $(SIGNOFF_CONFIGS); do signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
-	$(MAKE) eco clock-report shift-report check-floorplan route-markers spare-reach || status=1; \
-	$(MAKE) dft-checks DFT_DB=$(FINAL_DB) || status=1; \
-	$(MAKE) bench-4state || status=1; \
-	for target in $(SIGNOFF_MORE_CHECKS); do $(MAKE) $$target || status=1; done; exit $$status
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	date +%s > $(SIGNOFF_LOGS)/start
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,$(SIGNOFF_LANES)) -n 1 \
+	    sh -c 'signoff run signoff/$$0.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/$$0.log 2>&1; \
+	        echo $$? > $(SIGNOFF_LOGS)/$$0.status; echo "$$0 ended after $$(( $$(date +%s) - $$(cat $(SIGNOFF_LOGS)/start) )) s"' & \
+	runs=$$!; \
+	{ status=0; \
+	  $(MAKE) eco clock-report shift-report check-floorplan route-markers spare-reach || status=1; \
+	  $(MAKE) dft-checks DFT_DB=$(FINAL_DB) || status=1; \
+	  $(MAKE) bench-4state || status=1; \
+	  for target in $(SIGNOFF_MORE_CHECKS); do $(MAKE) $$target || status=1; done; \
+	  echo $$status > $(SIGNOFF_LOGS)/checks.status; } > $(SIGNOFF_LOGS)/checks.log 2>&1; \
+	echo "project checks ended after $$(( $$(date +%s) - $$(cat $(SIGNOFF_LOGS)/start) )) s"; \
+	wait $$runs; \
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	    echo "== signoff run signoff/$$config.toml, log $(SIGNOFF_LOGS)/$$config.log"; tail -n 25 $(SIGNOFF_LOGS)/$$config.log; \
+	    test "$$(cat $(SIGNOFF_LOGS)/$$config.status 2>/dev/null)" = 0 || { echo "$$config: FAIL"; status=1; }; \
+	done; \
+	echo "== project checks, log $(SIGNOFF_LOGS)/checks.log"; \
+	grep -E "FAIL|PASS|Error|^hold cells|^macro clock gating|^IDLE|^DROP-IN" $(SIGNOFF_LOGS)/checks.log | tail -n 200; \
+	test "$$(cat $(SIGNOFF_LOGS)/checks.status 2>/dev/null)" = 0 || { echo "project checks: FAIL"; status=1; }; \
+	echo "sign-off ended after $$(( $$(date +%s) - $$(cat $(SIGNOFF_LOGS)/start) )) s"; \
+	exit $$status
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(PNR_DIR)/3_place.odb

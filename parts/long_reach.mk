@@ -94,7 +94,7 @@ long-reach-views-update: long-reach-build
 
 # SIGN-OFF AND HAND-OFF
 # make signoff and make handoff take the derivative after the base part and its revisions.
-ifeq ($(REV2_SUBMAKE)$(LR_SUBMAKE),)
+ifeq ($(REV2_SUBMAKE)$(LR_SUBMAKE)$(R3_SUBMAKE),)
 SIGNOFF_CONFIGS += $(LR_CONFIGS)
 SIGNOFF_MORE_CHECKS += long-reach-checks
 signoff: long-reach-build
