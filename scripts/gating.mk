@@ -1,11 +1,13 @@
 # MACRO CLOCK GATING
-# The gates at the 16 macro clock pins of bise_long_reach against their enables, under the bench's workload and
-# the idle stimulus. Only the derivative gates its macros, so its design files give the grades, and the RTL runs
-# at the first of them. NETLIST=PATH takes another netlist than the final one of the layout, and GATING_STIMULI
-# may name further bench runs (release fills the hold queue's upper bank, which the workload never reaches).
+# The gates at the macro clock pins against their enables, under the bench's workload and the idle stimulus.
+# The derivative's design files give the grades unless a part names its own, and the RTL runs at the first of
+# them. NETLIST=PATH takes another netlist than the final one of the layout, and GATING_STIMULI may name further
+# bench runs (release fills the derivative's upper hold-queue bank, which the workload never reaches).
 GATING_DIR ?= $(DFT_DIR)/gating
 GATING_GRADES ?= design_long_reach.json design_long_reach_1ghz.json
 GATING_STIMULI ?= workload release idle
+# A part with other register files than the derivative's names their wrapper instances.
+GATING_REGISTER_FILES ?=
 GATING_IDLE_TB ?= scripts/idle_tb.sv
 GATING_NETLIST ?= $(or $(NETLIST),$(PNR_DIR)/bise_eco.v)
 GATING_LIMIT_NS ?= 40000
@@ -37,7 +39,8 @@ gating-run:
 	$(PYTHON) scripts/gating_check.py prepare --design $(GATING_DESIGN) --rtl-list $(RTL_LIST) \
 	    --design-json $(GATING_JSON) --stimulus $(GATING_STIMULUS) --idle-testbench $(GATING_IDLE_TB) \
 	    --monitor scripts/gating_monitor.sv --cell-models $(CELL_MODEL_DIR) --liberty $(CELL_LIBERTY) \
-	    --macro-models $(MACRO_MODELS) --top $(TOP) --limit-ns $(GATING_LIMIT_NS) --out $(GATING_RUN_DIR)
+	    --macro-models $(MACRO_MODELS) --top $(TOP) --limit-ns $(GATING_LIMIT_NS) --out $(GATING_RUN_DIR) \
+	    $(if $(GATING_REGISTER_FILES),--register-files $(GATING_REGISTER_FILES))
 	status=0; timeout $(GATING_WALL) \
 	    $(call SIM_NETLIST_RUN,gating_tb,$(GATING_RUN_DIR)/files.f,$(GATING_RUN_DIR)/sim.log,$$(cat $(GATING_RUN_DIR)/plusargs.txt) $(if $(filter idle,$(GATING_STIMULUS)),$(IDLE_PLUSARGS))) \
 	    || status=$$?; \

@@ -12,11 +12,16 @@ from netlist_sim import CLOCK_GATE, Liberty, Netlist, fail, write_cell_models
 # Wrapper instance, clock gate inside it, the macro's clock pin and the port enable that the pin clocks.
 LOG_BANKS = ["u_log.g_data_bank[0].u_ram", "u_log.g_data_bank[1].u_ram", "u_log.g_data_bank[2].u_ram",
              "u_log.g_data_bank[3].u_ram", "u_log.u_check_bank", "u_log.u_metadata_bank"]
+# The derivative's register files; a part with others names them with --register-files.
 REGISTER_FILES = ["u_bi.u_hold_queue.u_address", "u_bi.u_hold_queue.u_fields", "u_bi.u_hold_queue.u_address_high",
                   "u_bi.u_hold_queue.u_fields_high", "u_bi.u_tracker.u_address"]
-PINS = [(bank, "u_gate", "clk", "ce_in") for bank in LOG_BANKS]
-for register_file in REGISTER_FILES:
-    PINS += [(register_file, "u_write_gate", "wclk", "wen_in"), (register_file, "u_read_gate", "rclk", "ren_in")]
+
+
+def macro_pins(register_files):
+    pins = [(bank, "u_gate", "clk", "ce_in") for bank in LOG_BANKS]
+    for register_file in register_files:
+        pins += [(register_file, "u_write_gate", "wclk", "wen_in"), (register_file, "u_read_gate", "rclk", "ren_in")]
+    return pins
 
 RESULT_FIELDS = ("cycles", "enabled", "edges", "port", "idle", "shift", "edge", "enable", "idle_violations",
                  "unknown")
@@ -74,6 +79,7 @@ def prepare(args):
     models = write_cell_models(args.cell_models, os.path.join(args.out, "cells"))
 
     # DESIGN AND PINS
+    PINS = macro_pins(args.register_files)
     pins = []
     if args.design == "rtl":
         with open(args.rtl_list) as handle:
@@ -281,6 +287,7 @@ def main():
     first.add_argument("--liberty", nargs="+", required=True)
     first.add_argument("--macro-models", nargs="+", required=True)
     first.add_argument("--top", required=True, help="module name of the design under test")
+    first.add_argument("--register-files", nargs="+", default=REGISTER_FILES, help="wrapper instances of the register files")
     first.add_argument("--limit-ns", type=int, default=40000, help="simulated time after which the run fails")
     first.add_argument("--out", required=True)
     second = commands.add_parser("report")

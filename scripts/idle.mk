@@ -15,6 +15,11 @@ IDLE_WINDOW ?= 2000
 IDLE_PLUSARGS ?= $(XCHECK_PLUSARGS)
 IDLE_THREADS ?= 4
 IDLE_REFERENCE ?=
+# A part whose grades carry other names than the reference's columns maps them (LABEL=COLUMN). Absolute bounds
+# are LABEL=MW totals, and IDLE_NO_MACRO_EDGE=1 fails any macro clock edge in the window.
+IDLE_REFERENCE_COLUMNS ?=
+IDLE_TOTAL_MAX ?=
+IDLE_NO_MACRO_EDGE ?=
 IDLE_SDC_PART ?= $(or $(SDC_PART),$(TOP))
 # Each grade as its sign-off configuration and its functional constraints.
 IDLE_GRADES ?= $(TOP):constraints/$(IDLE_SDC_PART)_func.sdc $(TOP)_1ghz:constraints/$(IDLE_SDC_PART)_1ghz_func.sdc
@@ -58,4 +63,6 @@ idle-power: idle-parasitics
 	    $(foreach grade,$(IDLE_GRADES),--instances $(IDLE_DIR)/$(firstword $(subst :, ,$(grade)))/instances.tsv \
 	        --summary $(IDLE_DIR)/$(firstword $(subst :, ,$(grade)))/summary.json \
 	        --limits signoff/$(firstword $(subst :, ,$(grade))).limits.toml --label $(firstword $(subst :, ,$(grade)))) \
-	    $(if $(IDLE_REFERENCE),--reference $(IDLE_REFERENCE) --below macros "clock network") --report $(IDLE_REPORT)
+	    $(if $(IDLE_REFERENCE),--reference $(IDLE_REFERENCE) --below macros "clock network") \
+	    $(foreach column,$(IDLE_REFERENCE_COLUMNS),--reference-column $(column)) \
+	    $(foreach bound,$(IDLE_TOTAL_MAX),--total-max $(bound)) $(if $(IDLE_NO_MACRO_EDGE),--no-macro-edge) --report $(IDLE_REPORT)

@@ -12,6 +12,7 @@ HOLD = re.compile(r"^(hold|shift_delay)")
 SPARE = re.compile(r"^spare_\d+_")
 FLOP = re.compile(r"^(SDF|DFF)")
 MACRO_ENABLES = ("ce_in", "wen_in", "ren_in")
+MACRO_CLOCKS = ("clk", "rclk", "wclk")
 RESETS = ("rst_core_n", "rst_mem_n", "rst_reg_n")
 VALIDS = ("s2m_ndr_valid", "s2m_bisnp_valid", "ha_req_valid", "ha_rwd_valid", "ha_fence_valid", "sf_req_valid",
           "drain_valid", "reg_ack")
@@ -186,7 +187,7 @@ def read_vcd(path, start, end):
 
 # MACRO ENABLES
 def macro_pins(netlist, masters):
-    """Net on each enable pin of each macro instance in the netlist."""
+    """Nets on the enable pins and on the clock pins of each macro instance in the netlist."""
     if not os.path.isfile(netlist):
         fail(f"no netlist {netlist}")
     with open(netlist) as handle:
@@ -198,7 +199,10 @@ def macro_pins(netlist, masters):
         enables = {pin: pins[pin] for pin in MACRO_ENABLES if pin in pins}
         if not enables:
             fail(f"{netlist}: macro {plain(match.group(2))} has no enable pin")
-        macros[plain(match.group(2))] = (match.group(1), enables)
+        clocks = {pin: pins[pin] for pin in MACRO_CLOCKS if pin in pins}
+        if not clocks:
+            fail(f"{netlist}: macro {plain(match.group(2))} has no clock pin")
+        macros[plain(match.group(2))] = (match.group(1), enables, clocks)
     if not macros:
         fail(f"{netlist}: no macro instance of {', '.join(masters)}")
     return macros
@@ -227,18 +231,28 @@ def activity(args):
     # netlist models change 10 ps after the edge, so the dump's value at the edge time is the one sampled.
     masters = sorted(args.macro_masters)
     macros = macro_pins(args.netlist, masters)
-    wanted = {net for _, enables in macros.values() for net in enables.values()}
+    wanted = {net for _, enables, _ in macros.values() for net in enables.values()}
     for net in wanted:
         if net not in nets:
             fail(f"{args.vcd}: macro enable net {net} is not dumped")
     samples = sample_at(args.vcd, start, end, rises, wanted)
     access = {}
-    for name, (master, enables) in sorted(macros.items()):
+    for name, (master, enables, clocks) in sorted(macros.items()):
         enabled = sum(1 for index in range(len(rises)) if any(samples[net][index] == "1" for net in enables.values()))
         unknown = sum(1 for index in range(len(rises)) if any(samples[net][index] not in "01" for net in enables.values()))
         if unknown:
             fail(f"macro {name}: enable unknown at {unknown} clk_core edges")
-        access[name] = {"master": master, "enables": sorted(enables), "cycles": len(rises), "enabled": enabled}
+        # Edges at the macro's clock pins in the window; a pin unknown for part of it counts as not known.
+        edges = 0
+        known = True
+        for net in clocks.values():
+            bit = nets.get(net)
+            if bit is None:
+                fail(f"{args.vcd}: macro clock net {net} is not dumped")
+            edges += bit.toggles
+            known = known and bit.high + bit.low >= duration - 1e-6
+        access[name] = {"master": master, "enables": sorted(enables), "cycles": len(rises), "enabled": enabled,
+                        "clock_pins": sorted(clocks), "clock_edges": edges, "clock_known": known}
 
     # Transitions per ns and the share of the window high, for every dumped bit.
     unknown = 0
@@ -386,6 +400,9 @@ def report(args):
                      f"{summary['nets_partly_unknown']} of them unknown for some or all of the window "
                      f"(duty 0.5 where never known)")
     failures = compare(args, grades, lines) if args.reference else 0
+    failures += bounds(args, grades, lines)
+    if args.reference or args.total_max or args.no_macro_edge:
+        lines.append(f"IDLE POWER {'FAIL' if failures else 'PASS'}")
     text = "\n".join(lines) + "\n"
     with open(args.report, "w") as handle:
         handle.write(text)
@@ -426,8 +443,26 @@ def read_reference(path, labels):
     return rows
 
 
+def pairs(entries, option, convert):
+    """LABEL=VALUE entries of an option, by label."""
+    result = {}
+    for entry in entries:
+        label, separator, value = entry.partition("=")
+        if not separator or not label:
+            fail(f"{option} {entry}: give LABEL=VALUE")
+        try:
+            result[label] = convert(value)
+        except ValueError:
+            fail(f"{option} {entry}: unparsed value")
+    return result
+
+
 def compare(args, grades, lines):
-    reference = read_reference(args.reference, args.label)
+    columns = pairs(args.reference_column, "--reference-column", str)
+    for label in columns:
+        if label not in args.label:
+            fail(f"--reference-column {label}: no such grade")
+    reference = read_reference(args.reference, [columns.get(label, label) for label in args.label])
     failures = 0
     lines.append("")
     lines.append(f"against {os.path.basename(args.reference)}, mW (change); the total and {', '.join(args.below)} "
@@ -436,13 +471,48 @@ def compare(args, grades, lines):
         cells = []
         for label, grade in zip(args.label, grades):
             value = grade["total"] if name == "total" else grade["groups"][name]
-            before = reference[name][label]
+            before = reference[name][columns.get(label, label)]
             cells.append(f"{before:>10.4f} {value - before:>+9.4f}")
             if (name == "total" or name in args.below) and not value < before:
                 failures += 1
                 cells[-1] += " FAIL"
         lines.append(f"{name:<16}" + "".join(f"{cell:>26}" for cell in cells))
-    lines.append(f"IDLE POWER {'FAIL' if failures else 'PASS'}")
+    return failures
+
+
+# ABSOLUTE BOUNDS
+# The total of a grade at most its --total-max, and with --no-macro-edge no edge at any macro clock pin in the
+# window (a pin unknown for part of the window fails too).
+def bounds(args, grades, lines):
+    failures = 0
+    limits = pairs(args.total_max, "--total-max", float)
+    for label in limits:
+        if label not in args.label:
+            fail(f"--total-max {label}: no such grade")
+    if limits:
+        lines.append("")
+        lines.append("total against its bound, mW")
+        for label, grade in zip(args.label, grades):
+            if label not in limits:
+                continue
+            bad = not grade["total"] <= limits[label]
+            failures += bad
+            lines.append(f"{label:<24}{grade['total']:>10.4f}  at most {limits[label]:.2f}{'  FAIL' if bad else ''}")
+    if args.no_macro_edge:
+        lines.append("")
+        lines.append("macro clock pins in the window: edges, and whether known throughout")
+        for label, grade in zip(args.label, grades):
+            macros = grade["summary"]["macros"]
+            for name, entry in sorted(macros.items()):
+                if "clock_edges" not in entry:
+                    fail(f"{label}: no clock edges counted for macro {name}; run the activity step again")
+            edges = sum(entry["clock_edges"] for entry in macros.values())
+            unknown = [name for name, entry in macros.items() if not entry["clock_known"]]
+            edged = [name for name, entry in macros.items() if entry["clock_edges"]]
+            bad = bool(edges or unknown)
+            failures += bad
+            lines.append(f"{label}: {edges} edges at {len(edged)} of {len(macros)} macros, {len(unknown)} macros "
+                         f"with a clock pin unknown{'  FAIL' if bad else ''}")
     return failures
 
 
@@ -479,6 +549,10 @@ def main():
     second.add_argument("--report", required=True)
     second.add_argument("--reference", help="an earlier report that the total and the --below groups must be under")
     second.add_argument("--below", nargs="*", default=[], choices=GROUPS)
+    second.add_argument("--reference-column", action="append", default=[],
+                        help="LABEL=COLUMN: the reference's column for a grade, where it has another name")
+    second.add_argument("--total-max", action="append", default=[], help="LABEL=MW: a grade's total at most MW")
+    second.add_argument("--no-macro-edge", action="store_true", help="no edge at any macro clock pin in the window")
     args = parser.parse_args()
     return {"period": period, "activity": activity, "report": report}[args.command](args)
 
