@@ -473,7 +473,8 @@ def compare(args, grades, lines):
             value = grade["total"] if name == "total" else grade["groups"][name]
             before = reference[name][columns.get(label, label)]
             cells.append(f"{before:>10.4f} {value - before:>+9.4f}")
-            if (name == "total" or name in args.below) and not value < before:
+            # The reference holds four decimals, so a figure equal to it at that precision is not below it.
+            if (name == "total" or name in args.below) and not round(value, 4) < before:
                 failures += 1
                 cells[-1] += " FAIL"
         lines.append(f"{name:<16}" + "".join(f"{cell:>26}" for cell in cells))
