@@ -232,13 +232,40 @@ proc add_cell {name master_name x y} {
   return $inst
 }
 
+# A divided clock that no group qualifies for takes the group with the most of its registers within reach,
+# among those near its gate, so that every clock with registers has spare flops of its own.
+set points [lsort -integer -index 0 [lsort -integer -index 1 $points]]
+set point_clocks [lmap point $points { group_clock [lindex $point 0] [lindex $point 1] }]
+foreach {clock root} $spare_clock_roots {
+  if {$clock eq "clk_core" || $clock in $point_clocks} continue
+  lassign [[$block findInst $root] getLocation] gx gy
+  set best -1
+  set best_count 0
+  foreach point $points index [lsearch -all $point_clocks *] {
+    lassign $point x y
+    if {[lindex $point_clocks $index] ne "clk_core" || hypot($gx - $x, $gy - $y) > [dbu $spare_divided_reach]} continue
+    set count 0
+    foreach register $registers {
+      lassign $register rx ry register_clock
+      if {$register_clock eq $clock && abs($rx - $x) + abs($ry - $y) <= [dbu $spare_reach]} { incr count }
+    }
+    if {$count > $best_count} {
+      set best $index
+      set best_count $count
+    }
+  }
+  if {$best >= 0} {
+    lset point_clocks $best $clock
+    puts "spares: $clock given to the group at point $best, $best_count of its registers within reach"
+  }
+}
+
 set spare_insts {}
 set groups {}
 set index 0
-foreach point [lsort -integer -index 0 [lsort -integer -index 1 $points]] {
+foreach point $points clock $point_clocks {
   lassign $point x y region
   set name [format spare_%02d $index]
-  set clock [group_clock $x $y]
   set clock_net [[[$block findInst [dict get $spare_clock_roots $clock]] findITerm [expr {$clock eq "clk_core" ? "Y" : "GCLK"}]] getNet]
   set low [new_net ${name}_low]
   set high [new_net ${name}_high]
