@@ -14,16 +14,18 @@ A stage is run again when the content of its inputs changes.
    * - command
      - what it does
    * - ``make check``
-     - The test command of CI. It runs sign-off's lock, design and bench
-       checks on the sources of each part and revision at both grades, with
-       coverage and mutants at 800 MHz, and the macro clock gating check of
-       bise_long_reach on its RTL. For bise and bise_long_reach it runs
-       the flow through placement at 1 GHz, the equivalence check of the
-       placed netlist, the early sign-off of the placed DEF, and the
-       floorplan, scan shift, four-state, cell-mix and spare-reach checks,
-       with the static drop at the floorplan for bise_long_reach. It also
-       runs the base's bench in the four-state simulator at both grades, the
-       counter unit bench and the mutant check of revision 2's changed lines.
+     - The test command of CI. It runs three lanes side by side, each with
+       ``CI_LANE_THREADS`` threads (5) and its log in ``build/ci/lanes``:
+       the base part with revision 2, bise_long_reach, and revision 3. Each
+       lane runs sign-off's lock, design and bench checks on its sources at
+       both grades, with coverage and mutants at 800 MHz, then the flow
+       through placement at 1 GHz, the equivalence check of the placed
+       netlist, the early sign-off of the placed DEF, and the floorplan,
+       scan shift, four-state, cell-mix and spare-reach checks. The two
+       gated parts add the macro clock gating check on their RTL and the
+       static drop at the floorplan. The base lane also runs its bench in
+       the four-state simulator at both grades, the counter unit bench and
+       the mutant check of revision 2's changed lines.
    * - ``make bench-4state``
      - every bench run on the RTL in the four-state simulator with the kit's
        cell models at the clk_core period of each grade (``SEEDS=20`` runs
@@ -35,11 +37,14 @@ A stage is run again when the content of its inputs changes.
    * - ``make eco``
      - the ECO stage on the routed database, with its timing summary
    * - ``make signoff``
-     - a rebuild to GDS of the base layout, metal revision 2 and
-       bise_long_reach, a whole sign-off run of each of their six
-       configurations one after the other, and the project's own checks of
-       each (``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``, and
-       ``SIGNOFF_FLAGS=--release`` applies the release bars)
+     - a rebuild to GDS of the base layout, metal revision 2,
+       bise_long_reach and revision 3, then a whole sign-off run of each of
+       their eight configurations, two at a time (``SIGNOFF_LANES``, each
+       with ``SIGNOFF_JOBS`` jobs, 6), beside a lane that runs the project's
+       own checks of every part; the logs go to ``build/signoff_logs``
+       (``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv`` and then runs
+       the configurations one at a time, and ``SIGNOFF_FLAGS=--release``
+       applies the release bars)
    * - ``make hold-report``
      - the cells added for hold on the routed layout by endpoint class and
        stage, and each class's hold slack at FF before repair in both modes
@@ -51,8 +56,8 @@ A stage is run again when the content of its inputs changes.
        placement and at global route
    * - ``make handoff``
      - the hand-off views of every part and revision from their final
-       databases, their check, and the list of masks that revision 2
-       changes
+       databases, their check, the list of masks that revision 2 changes,
+       and revision 3's LEF against the base's
    * - ``make metal-rev2``
      - the ECO stage of metal revision 2 on the base database, with its
        timing summary and spare mapping table
@@ -104,3 +109,24 @@ A stage is run again when the content of its inputs changes.
    * - ``make long-reach-pins``
      - writes ``flow/pins_long_reach.csv`` from ``flow/pins.csv``, with the
        notch-edge pins moved east with the notch
+   * - ``make rev3-STAGE``
+     - any stage of the base's flow on revision 3 in ``build/rev3``, from
+       the released sources with revision 2's patches and
+       ``parts/rev3/*.patch``, with ``flow/rev3.tcl`` read over the base's
+       settings, for example ``make rev3-place``
+   * - ``make rev3-checks``
+     - revision 3 built to GDS, the project's own checks on it, the static
+       drop at its floorplan, its bench in four states at both grades, its
+       macro clock gating on the RTL and on the final netlist, its idle
+       power against release 2.3's with its absolute bounds, and its hold
+       cells against 2,750
+   * - ``make rev3-hold-report``, ``make rev3-idle-power``,
+       ``make rev3-gating-rtl``, ``make rev3-gating-netlist``
+     - revision 3's hold cells by class and stage, its idle power, and its
+       macro clock gating check
+   * - ``make rev3-dropin``
+     - revision 3's hand-off LEF against the base's committed one in size,
+       pin names, directions, layers and shapes (``scripts/lef_dropin.py``)
+   * - ``make rev3-handoff``
+     - the hand-off views of revision 3 into ``build/handoff_rev3``, their
+       check and the drop-in check

@@ -118,6 +118,20 @@ Changes after the freeze
        derivative drew 13.03 / 16.23 mW more than the base part on the
        workload and 44.01 / 54.65 mW idle (idle_01); gated it draws
        58.53 / 72.79 mW and 8.40 / 10.13 mW (power_01, signoff_13)
+   * - 290194e
+     - revision 3 of bise as a patch set in parts/rev3 that make applies
+       after revision 2's, to a copy of rtl/ and tb/: each of the 12 macro
+       clock pins gets a clock gate inside its SRAM wrapper (log banks by
+       bank_enable, the hold queue's register files by write_valid and
+       select_valid, the tracker's by alloc_valid and issue_now, scan_en as
+       test enable), and the revision field reads 3 (ID 0x0B15_E003); the
+       bench patch changes only the expected ID, and rtl/ and tb/ stay as
+       released
+     - the base part's 12 macro clock pins edge in every cycle, so it draws
+       68.96 / 85.90 mW on the workload and 34.13 / 42.36 mW idle
+       (idle_02); revision 3 is the base part's next all-layer stepping,
+       with revision 2's behaviour in its RTL; the hold queue's list gate
+       was measured and left out (listgate_01)
 
 Synthesis at CT_DEPTH 32, before and after the tracker change:
 

@@ -155,3 +155,53 @@ bise_metal_rev2_1ghz,setup_slack_ns,0.072824
 bise_metal_rev2_1ghz,synth_cells,44421
 bise_metal_rev2_1ghz,timed_endpoints,55674
 bise_metal_rev2_1ghz,wire_length_um,692097
+bise_rev3,bench_bisnp_per_cycle,1
+bise_rev3,bench_cycles,3280
+bise_rev3,bench_drain_lines_per_mem_cycle,1
+bise_rev3,bench_host16ns_bisnp_formula,1
+bise_rev3,bench_host16ns_bisnp_per_cycle,1
+bise_rev3,bench_host16ns_reply_cycles,13
+bise_rev3,bench_host20ns_bisnp_formula,1
+bise_rev3,bench_host20ns_bisnp_per_cycle,1
+bise_rev3,bench_host20ns_reply_cycles,16
+bise_rev3,bench_host_reply_cycles,12
+bise_rev3,bench_snoop_filter_cycles,3
+bise_rev3,bench_writebacks_per_cycle,0.5
+bise_rev3,cell_area_um2,9455.3
+bise_rev3,core_area_um2,32214.4
+bise_rev3,die_area_um2,32995.3
+bise_rev3,excepted_endpoints,16
+bise_rev3,exceptions,10
+bise_rev3,hold_slack_ns,0.007319
+bise_rev3,max_delays_ns,11.25
+bise_rev3,period_ns,1.25
+bise_rev3,power_mw,55.1267
+bise_rev3,setup_slack_ns,0.201747
+bise_rev3,synth_cells,44288
+bise_rev3,timed_endpoints,55692
+bise_rev3,wire_length_um,690923
+bise_rev3_1ghz,bench_bisnp_per_cycle,1
+bise_rev3_1ghz,bench_cycles,3280
+bise_rev3_1ghz,bench_drain_lines_per_mem_cycle,1
+bise_rev3_1ghz,bench_host16ns_bisnp_formula,1
+bise_rev3_1ghz,bench_host16ns_bisnp_per_cycle,1
+bise_rev3_1ghz,bench_host16ns_reply_cycles,16
+bise_rev3_1ghz,bench_host20ns_bisnp_formula,0.941
+bise_rev3_1ghz,bench_host20ns_bisnp_per_cycle,0.942
+bise_rev3_1ghz,bench_host20ns_reply_cycles,20
+bise_rev3_1ghz,bench_host_reply_cycles,12
+bise_rev3_1ghz,bench_snoop_filter_cycles,3
+bise_rev3_1ghz,bench_writebacks_per_cycle,0.5
+bise_rev3_1ghz,cell_area_um2,9455.3
+bise_rev3_1ghz,core_area_um2,32214.4
+bise_rev3_1ghz,die_area_um2,32995.3
+bise_rev3_1ghz,excepted_endpoints,16
+bise_rev3_1ghz,exceptions,10
+bise_rev3_1ghz,hold_slack_ns,0.007319
+bise_rev3_1ghz,max_delays_ns,11
+bise_rev3_1ghz,period_ns,1
+bise_rev3_1ghz,power_mw,68.5099
+bise_rev3_1ghz,setup_slack_ns,0.071747
+bise_rev3_1ghz,synth_cells,44288
+bise_rev3_1ghz,timed_endpoints,55692
+bise_rev3_1ghz,wire_length_um,690923

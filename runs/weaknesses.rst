@@ -4,6 +4,33 @@ Known weaknesses
 The open items of every part and revision, with the run that shows each.
 The README lists the main ones.
 
+bise revision 3 (release 4.0)
+-----------------------------
+
+- Hold at FF reads +7.3 ps in sign-off, 0.1 ps over the +7.2 ps that the
+  part keeps, at the check bank's inputs in both modes. The first layout
+  read +6.6 ps at reg_clk in the shift mode, mended by a second delay buffer
+  ahead of its port buffer (rev3_01). The flow repairs to 10 ps on its own
+  estimate, which reads about 3 ps better than sign-off at FF.
+- The hold cells behind input ports, 917, exceed their class budget of 880
+  (rev3_01). The total, 2,300, is 450 under the bar of 2,750, so the
+  class's lever was not pulled, and the check fails only on the total.
+- Idle power is 8.07 / 9.78 mW against the estimate of about 7.5 / 9.1 mW
+  and the bounds of 8.40 / 10.13 mW. The registers keep 4.35 mW. The hold
+  queue's list gate would save 0.67 mW and cost 230 hold cells, so it was
+  left out (listgate_01).
+- The macro pins come 10 to 25 ps ahead of the latest registers, so the
+  worst crossing pair rises to 45.2 ps at SS (base 29.2 ps), within the
+  80 ps limit.
+- The clk_reg spare group qualifies by the fallback rule of the spare step
+  (99 clk_reg registers within reach), not by the quarter rule that the
+  base's met.
+- The idle bound on an unknown macro clock pin was not seen to fail on an
+  input of its own (idle_03).
+- The gating check of revision 3 was seen to fail on a gate forced open,
+  one forced closed and a netlist without gates, not on the derivative's
+  coarse-enable and bypassed-gate cases (gating_02).
+
 bise_long_reach macro clock gating (release 3.1)
 ------------------------------------------------
 
