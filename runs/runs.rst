@@ -509,3 +509,57 @@ behind it.
      - 0
      - 1,734 (notch only)
      - 18,898 / 53.7 % (derivative)
+   * - idle_02
+     - 636252b
+     - idle power of release 2.3's base layout at both grades, 34.13 / 42.36 mW, the reference of revision 3's idle check
+     -
+     -
+     -
+     -
+     -
+     -
+   * - rev3_01
+     - 24bac06, 5f6c212
+     - revision 3's two layouts, routed to the ECO stage; layout 1 held +6.6 ps at FF (reg_clk, shift) and no clk_reg spare group, layout 2 mended both; tree stage and hold cells by class against the budget
+     - +200.2 (flow, layout 2)
+     - 0
+     - +10.1 (flow, FF)
+     - 0
+     - 1,734 (notch only)
+     - 17,045 / 53 %
+   * - listgate_01
+     - cc7a507
+     - the hold queue's list gate on revision 3: idle saving 0.67 / 0.83 mW, under the 1 mW bar, for 230 more hold cells; left out
+     -
+     -
+     -
+     -
+     -
+     -
+   * - gating_02
+     - 24bac06
+     - gating check of revision 3 on the RTL and both grades' final netlist, 12 of 12 pins, no violation; seen to fail with a gate forced open, one forced closed and a netlist without gates
+     -
+     -
+     -
+     -
+     -
+     -
+   * - idle_03
+     - 5f6c212
+     - revision 3's idle power 8.07 / 9.78 mW, IDLE POWER PASS against release 2.3's and the absolute bounds; the bounds seen to fail on six bad inputs
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff_14
+     - ead1809
+     - record runs of revision 3, bise_rev3 and bise_rev3_1ghz, SIGNOFF PASS each, every own check passes; workload power 55.13 / 68.51 mW
+     - +201.7 / +71.7
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 1,734 (notch only)
+     - 16,916 / 52.9 %
