@@ -1912,6 +1912,9 @@ Against release 2.2's layers, revision 3 changes four things:
   cells and metal revision", on the 20 um reach lattice with its denser
   strips, with clk_mem groups along the drain and a clk_reg group among the
   register logic, and with the four tie-cell pairs of the revision field.
+  A divided clock that no lattice point qualifies for, with a quarter of
+  the registers within reach on that clock, takes the point with the most
+  of its registers within reach, so revision 3 keeps its clk_reg group.
   The groups of the new layout are listed in its spare map
   (``views/rev3/bise_spares.csv``).
 

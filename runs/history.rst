@@ -6,6 +6,38 @@ release commit from a clean checkout with an empty build folder and runs the
 sign-off command with its release bars. The record of each run is in
 ``runs/`` under its name. The releases are listed newest first.
 
+Release 4.0, bise revision 3
+----------------------------
+
+The base part still drew 68.96 / 85.90 mW on the workload and 34.13 /
+42.36 mW idle (idle_02), because its 12 macro clock pins edge in every
+cycle, and carried revision 2's fixes in metal on 8 spares. Revision 3 is
+its next all-layer stepping: the released sources with revision 2's patches
+and a patch set of its own (commit 290194e, ``runs/freeze.rst``) that gates
+each macro clock pin by its port's enable inside the SRAM wrapper and sets
+the revision field to 3 (ID 0x0B15_E003). The bench patch changes only the
+expected ID. The interface allocates ID bits 3:0 from one table per part,
+so a later metal fix of release 2.2's layers takes 4.
+
+It is laid out by the base's flow and settings on the base's outline and
+pins, with release 3.1's tree arrangement for the gates. The first layout
+held +6.6 ps at FF and had no clk_reg spare group; a second delay buffer
+ahead of reg_clk and a fallback in the spare step mended both, and the
+other parts' routed DEFs stayed equal (rev3_01). The hold queue's list gate
+saved 0.67 mW for 230 hold cells and was left out (listgate_01). Revision 3
+draws 55.13 / 68.51 mW on the workload and 8.07 / 9.78 mW idle with no
+macro clock edge (idle_03), with setup +201.7 / +71.7 ps, hold +7.3 ps at
+FF, clk_core insertion 331.8 ps, 2,300 hold cells against 2,750 and the
+static drop 0.65 / 0.81 %. Its hand-off LEF equals the base's in size, pins
+and shapes. The gating check passes on the RTL and both final netlists and
+fails on a gate forced open and one forced closed (gating_02). The record
+runs are signoff_14.
+
+CI now runs the parts as three lanes side by side (12.0 minutes), and make
+signoff runs two sign-off lanes beside a lane of project checks. The release
+run release_4_0 signed off all eight configurations with the release bars
+from a clean checkout (``runs/release_4_0.rst``).
+
 Release 3.1, macro clock gating on bise_long_reach
 --------------------------------------------------
 

@@ -563,3 +563,12 @@ behind it.
      - 0
      - 1,734 (notch only)
      - 16,916 / 52.9 %
+   * - release_4_0
+     - 076cb55
+     - release run from a clean checkout with the release bars, SIGNOFF PASS for all eight configurations in 135 minutes, own checks (gating and idle power of both gated parts included) and hand-off of every part and revision pass, base, revision 2 and derivative DEFs equal to their releases', revision 3's equal to signoff_14's
+     - +201.7 / +71.7 (revision 3), +182.9 / +52.9 (derivative)
+     - 0
+     - +7.3 (revision 3, FF), +9.1 (derivative, FF)
+     - 0
+     - 1,734 (notch only)
+     - 16,916 / 52.9 % (revision 3)
