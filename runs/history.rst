@@ -33,7 +33,7 @@ and shapes. The gating check passes on the RTL and both final netlists and
 fails on a gate forced open and one forced closed (gating_02). The record
 runs are signoff_14.
 
-CI now runs the parts as three lanes side by side (12.0 minutes), and make
+CI now runs the parts as three lanes side by side (10.4 to 12.0 minutes), and make
 signoff runs two sign-off lanes beside a lane of project checks. The release
 run release_4_0 signed off all eight configurations with the release bars
 from a clean checkout (``runs/release_4_0.rst``).

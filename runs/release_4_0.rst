@@ -65,7 +65,9 @@ signoff_14's and so this run's.
 CI (.ci/run) passed on a clean clone of ead1809 with an empty HOME in 12.0
 minutes (717 s; lanes: revision 3 532 s, bise_long_reach 630 s, the base
 with revision 2 717 s), while the last minutes of signoff_14 ran beside it.
-CI stays under the 20-minute aim with the three lanes, so every part keeps
+On a clean clone of 8767fd4, the release commit's records added and
+nothing else busy, it passed in 10.4 minutes (621 s; lanes 457, 554 and
+621 s). CI stays under the 20-minute aim with the three lanes, so every part keeps
 its flow through placement in CI.
 
 Not covered by this run: bise_long_reach's macro pins against release 3.0's,
