@@ -327,16 +327,35 @@ clk_core must run while a reset is low. The minimum lengths are counted in
 cycles of each reset's own clock, whose phase the source of the reset cannot
 see.
 
-rst_core_n is the block reset. It asserts asynchronously in every domain,
-the dividers included, so every output of the engine can change at any point
-of a cycle after it falls, and both forwarded clocks stop low. Its release
-passes a two-flop synchronizer on clk_core, and the dividers restart in phase
-from that edge. rst_mem_n and rst_reg_n are synchronized on their own domain
-clock and act as synchronous resets of that domain alone, together with the
-core reset. They can be asserted and released at any time, before, with or
-after rst_core_n, for example with the reset of the DRAM front end or of the
-management bus. A domain leaves reset when both its own reset and rst_core_n
-have been released. Neither affects the core or the other domain.
+rst_core_n is the block reset. It asserts asynchronously in every domain, so
+every output of the engine can change at any point of a cycle after it falls.
+The dividers stop at a clk_core edge: each forwarded clock gives at most one
+more whole pulse, at the first or second clk_core edge after the fall, and
+then stays low. Its release passes a two-flop synchronizer on clk_core, and
+the dividers restart in phase from that edge. rst_mem_n and rst_reg_n are
+synchronized on their own domain clock and act as synchronous resets of that
+domain alone, together with the core reset. They can be asserted and
+released at any time, before, with or after rst_core_n, for example with the
+reset of the DRAM front end or of the management bus. Neither affects the
+core or the other domain.
+
+A domain leaves reset when both its own reset and rst_core_n have been
+released. For rst_mem_n or rst_reg_n and the end edge of rst_core_n, the
+first edge of drain_clk and reg_clk:
+
+- released before rst_core_n rises, and sampled high on clk_core at least
+  one cycle before rst_core_n is, the domain leaves reset with the core, at
+  the end edge;
+- still low when rst_core_n rises, the domain stays in reset until its own
+  release has passed its two synchronizer flops. It leaves reset at the third
+  edge of drain_clk or reg_clk that samples its reset high, the end edge
+  being the first that can, as after that reset alone;
+- released after rst_core_n rises, the domain leaves reset at the third
+  edge of drain_clk or reg_clk after its release, as after that reset alone.
+
+A release less than one clk_core cycle before rst_core_n's can end either
+way. No register request or drain transfer is taken while a domain is in
+reset.
 
 We recommend asserting rst_core_n together with the resets of the link
 layer, the home agent and the snoop filter, or with the CXL port quiesced,

@@ -140,7 +140,7 @@ request.
 After rst_core_n the engine cannot tell whether BISnp that it sent before the
 reset are still unanswered. It therefore discards every BIRsp and keeps the
 walker stopped until m2s_birsp_pending has been seen low once (see the BIRsp
-channel). Epoch start requests wait for that too.
+channel). START is ignored until then and sets START_IGNORED.
 
 CXL.mem channels from and to the link layer
 -------------------------------------------
@@ -215,13 +215,17 @@ Rules:
   different lines is free.
 - **Release against a new request.** A new request to a line whose held
   requests are still being released hits the entry and is held behind them.
+  m2s_req_ready then stays low until that line's entry is freed, which takes
+  about two cycles for each request held for it, so that later requests to
+  the line miss once the held ones have left.
 - **Full hold queue.** With the hold queue full (32 requests in bise, 64 in
   bise_long_reach), m2s_req_ready stays low until one is released.
   BIConflict, BIRsp and RwD are not affected. Ready falls early enough that
   a request which hits always finds room, so it can be low with up to two
   entries free (a request in its match cycle counts as held). While the
   queue has room and ha_req_ready is high, m2s_req_ready is never low in
-  two cycles running.
+  two cycles running, apart from the wait after a release against a new
+  request.
 - **Held before the read.** The walker can enter a line up to a whole table
   ahead of its snoop-filter read while reads wait, so a request to a line
   whose read has not been sent yet may be held.
@@ -277,7 +281,10 @@ Rules:
 
 - A BIConflict is never matched against the conflict table and never held.
   It enters a queue of its own (8 entries), so neither a full hold queue nor a
-  line under back-invalidate can delay it.
+  line under back-invalidate can delay it. An entry is held from the
+  BIConflict's transfer until its ack moves to the s2m_ndr output stage,
+  which holds two acks, and m2s_bic_ready can be low only while seven or
+  more entries are held.
 - For each BIConflict the engine sends a fence to the home agent on
   ``ha_fence_`` with the line address and host, and sends the BIConflictAck
   only after the home agent has answered that fence on ``ha_fence_done_``.
@@ -318,6 +325,9 @@ M2S BIRsp (``m2s_birsp_``, in)
        s2m_bisnp until its BIRsp has been transferred on m2s_birsp
 
 The BITag is {generation[9:0], index[5:0]}, where index is the tracker entry.
+Each entry's generation is 0 after rst_core_n and advances by one, modulo
+1024, when the entry's line retires, so the first allocation of an entry
+carries generation 0 and each later one the next value.
 
 Rules:
 
@@ -361,8 +371,9 @@ S2M BISnp (``s2m_bisnp_``, out)
      - BITag
 
 One BISnp is sent to each host whose bit is set in the line's snoop-filter
-vector, in ascending host order. The engine sustains one BISnp per core cycle
-while conflict-table and tracker entries are free.
+vector, in ascending host order. The BISnp of different lines leave in the
+order of their snoop-filter answers. The engine sustains one BISnp per core
+cycle while conflict-table and tracker entries are free.
 
 M2S RwD (``m2s_rwd_``, in)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -501,7 +512,8 @@ All on clk_core, west edge.
      - hosts that own the line
 
 Answers come back in request order. Several reads may be outstanding. A
-vector that is empty retires the line at once. Its held requests are
+vector that is empty retires the line when its answer is taken, after the
+answers before it have been given tracker entries. Its held requests are
 released, and the entry is freed after they have all been accepted on
 ha_req. A response whose address differs from the oldest outstanding read
 sets the sticky status bit SF_ERR and is treated as an empty vector for that
@@ -539,7 +551,7 @@ On clk_mem, timed against drain_clk, south edge, western half.
      - out
      - 1
      - poison as received (bise revision 1); the line can't be trusted
-       (bise revisions 2 and 3 and bise_long_reach, see "Metal revisions")
+       (bise revisions 2 to 4 and bise_long_reach, see "Metal revisions")
    * - drain_data
      - out
      - 512
@@ -617,7 +629,8 @@ On clk_reg, timed against reg_clk, west edge.
    * - reg_err
      - out
      - 1
-     - with reg_ack: the address is not mapped
+     - with reg_ack: the address is not mapped. A read of an unmapped
+       address returns 0.
 
 The requester raises reg_req with reg_write, reg_addr and reg_wdata stable
 and holds them until it samples reg_ack high. In the next cycle it drops
@@ -639,8 +652,8 @@ Register map
    * - 0x00
      - ID
      - RO
-     - 0x0B15_E001 (bise revision 1), 0x0B15_E002 (bise revision 2),
-       0x0B15_E003 (bise revision 3), 0x0B15_E481 (bise_long_reach)
+     - 0x0B15_E001 to 0x0B15_E004 (bise revisions 1 to 4), 0x0B15_E481 and
+       0x0B15_E482 (bise_long_reach revisions 1 and 2)
      - bits 31:4 block identifier, which names the part (0x0B15_E00 for
        bise, 0x0B15_E48 for bise_long_reach) and which software matches
        alone; bits 3:0 METAL_REV, which holds the part's revision (see
@@ -648,9 +661,9 @@ Register map
    * - 0x04
      - CTRL
      - RW
-     - 0x0000_00C2
+     - 0x0000_0022
      - bit 0 START (write 1 to start an epoch, reads 0); bit 1 LOG_EN;
-       bits 7:4 SNP_OPCODE (reset 4'hC, BISnpInv)
+       bits 7:4 SNP_OPCODE (reset 4'h2, BISnpInv)
    * - 0x08
      - REGION_BASE_LO
      - RW
@@ -665,7 +678,8 @@ Register map
      - REGION_LINES
      - RW
      - 0
-     - number of lines in the region
+     - number of lines in the region. The region's base + lines must not
+       exceed 2^46.
    * - 0x14
      - STATUS
      - RO, W1C on bits 8 and up
@@ -682,9 +696,10 @@ Register map
      - ECC_INJECT
      - RW
      - 0
-     - bit 0 SINGLE, bit 1 DOUBLE: arm an injection into the next logged
-       line (data bit 0, or bits 0 and 1, of word 0 after encoding); with
-       both set DOUBLE is applied; both clear when used
+     - bit 0 SINGLE, bit 1 DOUBLE: arm an injection into the next line
+       written to the log banks (data bit 0, or bits 0 and 1, of word 0
+       after encoding); with both set DOUBLE is applied; both clear when
+       used
    * - 0x20
      - CNT_BISNP
      - RO
@@ -709,7 +724,7 @@ Register map
      - CNT_LOGGED
      - RO
      - 0
-     - writebacks logged
+     - writebacks written to the log
    * - 0x34
      - CNT_DRAINED
      - RO
@@ -730,15 +745,24 @@ Register map
 
 Bits 0 to 3 of STATUS are live, so STATUS reads 0x0000_0004 (LOG_EMPTY)
 after reset. LOG_EMPTY and LOG_FULL count the lines written to the log banks.
-A logged RwD waits in the input stage for its write slot, so while the log
-has room it counts from at most 8 core cycles after its transfer (up to
-three RwD ahead of it at one write slot of two cycles, and the alignment of
-the slot). Bits that the table does not name read 0 and ignore writes.
+A logged RwD is written to the log banks in its write slot as it moves on
+toward ha_rwd, so while the log has room and ha_rwd_ready is high it counts
+from at most 8 core cycles after its transfer (up to three RwD ahead of it
+at one write slot of two cycles, and the alignment of the slot). Bits that
+the table does not name read 0 and ignore writes.
 
 The seven event counters are 32 bits and wrap. CNT_ECC holds two 16-bit
 counts (see "Metal revisions" for their end value). Every counter is cleared
 only by rst_core_n. A write to a read-only register is acknowledged and
 ignored.
+
+A read returns the registers, counters and STATUS as they stood at one edge
+between its first sample and its ack. Each counter counts at the transfer
+that it names (CNT_LOGGED at the write to the log banks, CNT_RETIRED at the
+BIRspI that retires the line or when an empty answer is taken) and shows it
+within 4 core cycles. CNT_RETIRED counts one line per core cycle, so a line
+that retires while other lines wait to be counted shows one core cycle later
+for each of them.
 
 Epoch start against a register access:
 
@@ -748,9 +772,13 @@ Epoch start against a register access:
   EPOCH_OPEN = 1 (or WALK_DONE = 1 with EPOCH_OPEN = 0 for an empty region
   that already closed).
 - START while an epoch is open, or before m2s_birsp_pending has been seen low
-  after rst_core_n, is ignored and sets START_IGNORED.
+  after rst_core_n, is ignored and sets START_IGNORED. Whether an epoch is
+  open is decided when the core takes the START, after the write's first
+  sample and before its ack. EPOCH and START_IGNORED tell which.
 - Writes to the region registers while an epoch is open take effect at the
-  next epoch. LOG_EN and SNP_OPCODE take effect at once.
+  next epoch. A CTRL write takes effect before its ack, LOG_EN for RwD
+  transferred from then on and SNP_OPCODE for BISnp queued from then on, so
+  up to three BISnp already queued for s2m_bisnp carry the old opcode.
 
 Epoch
 -----
@@ -758,13 +786,18 @@ Epoch
 The epoch closes when the walker has visited every line of the region and
 every tracker entry is idle. STATUS.WALK_DONE rises when the walker writes
 the conflict-table entry of the region's last line, which can come up to
-CT_DEPTH lines ahead of that line's snoop-filter read. Held requests may still be draining when it
-closes. Logging of region writebacks stops when the epoch closes.
+CT_DEPTH lines ahead of that line's snoop-filter read. Held requests may
+still be draining when it closes. Logging of region writebacks stops when the
+epoch closes. WALK_DONE stays set after the close until the next accepted
+START.
 
 Once every line has been read and answered by the snoop filter, the BIRspI
 that retires the last line closes the epoch two core cycles later. With that
 BIRspI transferred at edge n, a MemWr to the region transferred at edge n+1
-or n+2 is still logged, and one transferred at n+3 or later is not.
+or n+2 is still logged, and one transferred at n+3 or later is not. An empty
+snoop-filter answer that retires the last line closes the epoch in the same
+way, counted from its transfer when no earlier answer waits for a tracker
+entry.
 
 Metal revisions
 ---------------
@@ -800,6 +833,10 @@ from four tie-cell pairs, so a metal fix can set any value.
      - revision 3's base layers, new on every mask
    * - bise
      - 4
+     - 0x0B15_E004
+     - revision 4's base layers, new on every mask
+   * - bise
+     - 5
      - reserved
      - the next metal fix of release 2.2's layers, which still have 1,199
        free spares
@@ -807,17 +844,21 @@ from four tie-cell pairs, so a metal fix can set any value.
      - 1
      - 0x0B15_E481
      - its first base layers
+   * - bise_long_reach
+     - 2
+     - 0x0B15_E482
+     - its second base layers, new on every mask
 
 Values that the table does not list are not allocated. Bits 31:4 read
-0x0B15_E00 in every revision of bise, so software that matches them alone
-takes revision 3 as bise.
+0x0B15_E00 in every revision of bise and 0x0B15_E48 in every revision of
+bise_long_reach, so software that matches them alone takes every revision as
+its part.
 
-bise revision 3 and bise_long_reach carry the behaviour of bise revision 2
-from their first layers. Everything that the next table does not name is
-the same in every part and revision, at every port. In particular nothing
-else at the ports of bise revision 3 changes: its pins, clocks, resets,
-timing budgets and every rule of this document are those of bise
-revision 2.
+bise revisions 3 and 4 and bise_long_reach carry the behaviour of bise
+revision 2 from their first layers. Everything that the next two tables do
+not name is the same in every part and revision, at every port. In
+particular the pins, clocks, resets and timing budgets of bise revisions 3
+and 4 are those of bise revision 2.
 
 .. list-table::
    :header-rows: 1
@@ -825,13 +866,13 @@ revision 2.
    * - field
      - bise revision 1
      - bise revision 2
-     - bise revision 3
-     - bise_long_reach revision 1
+     - bise revisions 3 and 4
+     - bise_long_reach revisions 1 and 2
    * - ID
      - 0x0B15_E001
      - 0x0B15_E002
-     - 0x0B15_E003
-     - 0x0B15_E481
+     - 0x0B15_E003, 0x0B15_E004
+     - 0x0B15_E481, 0x0B15_E482
    * - CNT_ECC bits 15:0 (corrected lines)
      - counts every drained line with a corrected error and wraps from
        0xFFFF to 0
@@ -884,7 +925,7 @@ Where the counts stop, the two ECC counts are independent. One count at
 (CNT_DRAINED among them) go on counting every line. A count at 0xFFFF means 65,535 or
 more lines, so software reads it as a lower bound.
 
-In bise revisions 2 and 3 and in bise_long_reach a line is drained with
+In bise revisions 2 to 4 and in bise_long_reach a line is drained with
 drain_poison set whenever its data or its stored metadata can't be trusted:
 
 - a line that was logged poisoned (the MemWr carried poison);
@@ -901,7 +942,7 @@ computed on the decoded line before the output registers, so drain_poison
 changes in the same cycle as the other flags and follows the same
 drain_valid / drain_ready rules.
 
-In functional mode bise revision 3 and bise_long_reach clock each SRAM
+In functional mode bise revisions 3 and 4 and bise_long_reach clock each SRAM
 macro port only in the cycles in which it is read or written. A macro port
 does nothing in the other cycles, so the gating changes no port, register,
 reset effect or latency, and software sees no difference. Their idle power
@@ -920,3 +961,30 @@ is given for an idle engine, which is one in which:
 - scan_mode and scan_en are low.
 
 In that state every valid output and reg_ack stay low.
+
+This document describes bise revision 4 and bise_long_reach revision 2.
+Every earlier revision of both parts differs from it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bise revisions 1 to 3 and bise_long_reach revision 1
+   * - CTRL reset value
+     - 0x0000_00C2: SNP_OPCODE resets to 4'hC, which CXL reserves, so
+       software must write BISnpInv before the first epoch
+   * - a retired line whose requests keep arriving
+     - each new request to it is appended to its list and m2s_req_ready
+       alternates, so a stream of one request every second cycle keeps the
+       entry valid and its requests held for as long as it lasts, and the
+       first line of the next epoch waits until every entry is freed
+   * - rst_mem_n or rst_reg_n still low when rst_core_n rises
+     - the domain runs for two cycles of its clock from rst_core_n's end
+       edge before its own reset acts, and a register request taken then is
+       performed and then undone
+   * - a register request replaced by the requester during rst_reg_n
+     - the request sampled at the last edge in reset is performed at the
+       end edge
+   * - rst_core_n falling
+     - reaches the divider gate enables asynchronously, so drain_clk and
+       reg_clk can give a clipped or late pulse, or an extra one

@@ -98,6 +98,10 @@ the period or scale with it. Every other target holds at both grades.
        1 GHz, no macro clock edge in an idle engine, idle power below release
        2.3's in total and in the macro and clock-network groups, and an idle
        total of at most 8.40 mW at 800 MHz and 10.13 mW at 1 GHz
+   * - revision 4 of bise and revision 2 of bise_long_reach
+     - every target of revision 3 and of bise_long_reach above, each on a new
+       layout on its part's outline and pins, with the mends of "Revision 4
+       of bise and revision 2 of bise_long_reach"
 
 The port budgets are in the section on sizes and margins below.
 
@@ -205,7 +209,11 @@ input cycles and release cycles alternate.
 
 A conflict-table entry stays valid after its line retires until every request
 held for it has been accepted on ha_req. A new request that matches it in
-that time is appended to the list, behind the older ones.
+that time is appended to the list, behind the older ones, and closes the
+input: m2s_req_ready stays low until the entry is freed. Releases then take
+every second cycle, so the entry is freed about two cycles for each request
+held for it after the retire, whatever requests wait at the input, and later
+requests to the line miss.
 
 Walker
 ~~~~~~
@@ -222,27 +230,30 @@ gain ownership after the read and keep it past the close of the epoch.
 
 For a line whose vector comes back with hosts in it, the walker allocates a
 tracker entry and sends one BISnp per host, in ascending host order, one per
-core cycle. A line whose vector is empty retires at once. Its held requests
-are released in arrival order, and its entry is freed only after all of them
-have been accepted on ha_req. The walker stalls while the conflict table is
-full.
+core cycle. A line whose vector is empty retires when its answer is taken,
+after the answers before it have been given tracker entries. Its held
+requests are released in arrival order, and its entry is freed only after all
+of them have been accepted on ha_req. The walker stalls while the conflict
+table is full. A line that an entry of the last epoch still holds waits until
+that entry is freed, so that one line never has two entries, and every other
+line is entered at once.
 
 Tracker
 ~~~~~~~
 
 The BITag is ``{generation[9:0], index[5:0]}``. The index is the tracker
-entry, and each entry has its own generation, which advances at every
-allocation. The tracker has CT_DEPTH entries. The pending line address is in
-the fakeregfile_64x64, and the valid bit, the 16-bit host vector and the
-generation of each entry are flops, so that a BIRsp is checked in its own
-cycle.
+entry, and each entry has its own generation, which is 0 after rst_core_n
+and advances by one, modulo 1024, when the entry's line retires. The tracker
+has CT_DEPTH entries. The pending line address is in the fakeregfile_64x64,
+and the valid bit, the 16-bit host vector and the generation of each entry
+are flops, so that a BIRsp is checked in its own cycle.
 
 A BIRspI with a valid index, the entry's generation and a set host bit clears
 that bit, and the line retires when its vector is empty. Every other BIRsp is
 accepted and changes nothing but the sticky status bit BIRSP_ERR. Note that
 only BIRspI clears a bit, so with a CTRL.SNP_OPCODE whose answer is BIRspS or
-BIRspE no line retires and the epoch never closes. BISnpInv, the reset value,
-is the opcode for migration.
+BIRspE no line retires and the epoch never closes. BISnpInv (4'h2), the reset
+value, is the opcode for migration.
 
 The epoch closes when the walk has ended and every tracker entry is idle.
 The epoch number is 12 bits and wraps.
@@ -390,11 +401,13 @@ would be off by one cycle. The constraints describe the gate outputs with
 clk_reg. The divided clocks are high for one clk_core phase of each period
 (625 ps at 800 MHz, 500 ps at 1 GHz).
 
-The counters are reset by the core reset. While it is active both gates are
-closed, so clk_mem, clk_reg and the forwarded clocks are low. The first
-clk_core edge after its release is the first edge of clk_mem and of clk_reg,
-and from then on clk_reg rises with every second clk_mem edge. The
-constraints give the generated clocks that phase.
+The counters are reset by the gate reset, which also closes both gates. While
+it is active clk_mem, clk_reg and the forwarded clocks are low. It asserts at
+the first or second clk_core edge after rst_core_n falls, so each divided clock
+gives at most one more whole pulse after the fall. The first clk_core edge
+after the release is the first edge of clk_mem and of clk_reg, and from then
+on clk_reg rises with every second clk_mem edge. The constraints give the
+generated clocks that phase.
 
 All functional clocks are synchronous. Core-to-divided paths are timed as
 ordinary single-cycle paths, with no synchronizer, false path or multicycle
@@ -495,13 +508,24 @@ Resets
 
 The interface document, section "Reset effects", lists what each reset keeps.
 
-rst_core_n is the block reset. Its assertion clears every register at once,
-including those of the mem and reg domains and the divider counters, and its
-release passes a two-flop synchronizer on clk_core. rst_mem_n and rst_reg_n
-pass two flops on their own domain clock on both edges and act as synchronous
-resets of that domain, together with the core reset. Only rst_core_n acts
-asynchronously, so every change that crosses between domains is a timed
-synchronous path.
+rst_core_n is the block reset. Its assertion clears every register of the
+core, mem and reg domains at once, and its release passes a two-flop
+synchronizer on clk_core. The divider counters and gate enables take a copy
+of it, the gate reset, which samples the synchronizer's first stage on
+clk_core. It asserts at a clk_core edge, so an enable never changes inside
+the gate's latch window, and it releases at the same edge as the core reset.
+rst_mem_n and rst_reg_n pass two flops on their own domain clock on both
+edges and act as synchronous resets of that domain, together with the core
+reset. Only rst_core_n acts asynchronously, so every change that crosses
+between domains is a timed synchronous path.
+
+The domain clocks stop during a core reset, so each domain reset pin is also
+sampled by two flops on clk_core. At the core reset's release, a bypass flop
+of each domain takes that sample: a domain whose reset was seen released
+leaves reset with the core, and its bypass holds it out of reset until its
+own synchronizer, which the core reset clears, shows the release. A domain
+whose reset was still low stays in reset until its own synchronizer shows the
+release. The integration notes, section "Resets", give the edges.
 
 A domain counts as in reset from the first edge of its clock at which its
 registers are cleared until the edge at which they are released. In that time
@@ -553,7 +577,7 @@ Each reset alone
   presents again. A START write that it interrupts may or may not have opened
   an epoch, depending on whether the start request had reached the core, and
   STATUS.EPOCH_OPEN and EPOCH tell which. CTRL returns to its reset value,
-  which sets LOG_EN and SNP_OPCODE = BISnpInv at once. An open epoch keeps the
+  which sets LOG_EN and SNP_OPCODE = BISnpInv (4'h2) at once. An open epoch keeps the
   region it copied at its start. Error events while rst_reg_n is active are
   not recorded in STATUS.
 
@@ -1929,10 +1953,9 @@ shapes, so that the chip's top-level routing does not change. Only the
 obstructions may differ.
 
 The released rtl/ and tb/, revision 2's patches and the derivative's patches
-stay as they are. The base's and revision 2's routed DEFs and masks
-therefore stay equal to release_2_3's, and the derivative's to
-release_3_1's, and a change to a shared flow script must keep them so.
-Revision 3 is a copy of the released sources in the build folder, to which
+stay as they are. Release 4.0 (commit 076cb55) builds the base's, revision
+2's and the derivative's layouts with DEFs and masks equal to release_2_3's
+and release_3_1's, and revision 3's. Revision 3 is a copy of the released sources in the build folder, to which
 make applies revision 2's patches from ``eco/`` and then revision 3's own
 (``parts/rev3/rtl.patch`` and ``tb.patch``), each without fuzz. The bench
 patch changes only the expected ID, so the bench is revision 2's and its
@@ -2239,6 +2262,49 @@ still takes more than about 20 minutes, the released parts, whose sources
 are locked, keep lock, design and bench in CI, and their flow through
 placement moves to make signoff.
 
+Revision 4 of bise and revision 2 of bise_long_reach
+----------------------------------------------------
+
+Revision 4 of bise and revision 2 of bise_long_reach are all-layer steppings
+of revision 3 and of bise_long_reach's first layers. Each mends the same five
+faults of the shared RTL, which every earlier revision of both parts has
+(*Burgasa-BISE interface*, "Metal revisions", lists them):
+
+- CTRL.SNP_OPCODE resets to BISnpInv (4'h2), in both reset branches.
+- A request that hits a retired line's entry closes the input until the
+  entry is freed (see "Units and pipeline"), and the walker enters a line
+  as soon as no entry of the last epoch holds that line, where it waited for
+  the whole table to empty before the first line of an epoch.
+- The drain and register domains sample their reset pins on clk_core as
+  well, and a domain whose reset is still low at the core reset's release
+  stays in reset (see "Resets").
+- A register request sampled while the register domain is in reset is
+  cleared, so the take at the end edge never acts on it.
+- The divider counters and gate enables take the gate reset, which asserts
+  at a clk_core edge (see "Clocking and modes").
+
+The walker's compare of its next line against every entry is the only
+logic of any size that the mends add: synthesis gives 47,211 cells for
+revision 4 against 44,288 for revision 3, and 56,938 for bise_long_reach
+revision 2. Every other unit, the ID's part field, the outline, pins,
+macro places, grid and flow settings stay those of revision 3 and of
+bise_long_reach. The ID's revision field is 4 and 2.
+
+Each part is a copy of the released sources in the build folder, to which
+make applies revision 2's patches, the part's released patches and then its
+new ones (``parts/rev4/`` and ``parts/long_reach_rev2/``, RTL and bench),
+each without fuzz. The bench patches set the expected ID and BISnpInv's
+value and add one run for each of the first four faults. A zero-delay run
+cannot show the fifth, so ``make gate-enables`` checks that no input port
+reaches either divider gate enable through logic or through a register's
+asynchronous set or clear pin. It fails on revision 3's netlist with
+rst_core_n and scan_mode, and runs on the synthesized netlist in CI and on
+the final one in ``make signoff``.
+
+The sign-off configurations are ``bise_rev4`` and ``bise_long_reach_rev2``
+with their 1 GHz twins. Their limits files are the project's copies of
+revision 3's and bise_long_reach's limits, which are not locked yet.
+
 Verification plan
 -----------------
 
@@ -2509,7 +2575,7 @@ each run adds to that.
        rst_reg_n falls for 2 or 3 clk_reg cycles are dropped and presented
        again in the last cycle of the reset, the first after it or the
        second. Writes of REGION_LINES, REGION_BASE_LO and ECC_INJECT must
-       then read back, and CTRL must read 000000C2.
+       then read back, and CTRL must read 00000022.
      -
 
 All counterexamples of the protocol models are replayed in these runs, as
@@ -2644,6 +2710,62 @@ none.
        RwD offered in that time must all be taken.
    * - test=registers, and every ID read of the model
      - ID must read 0x0B15_E481 (part identifier 0x0B15_E48, METAL_REV 1).
+
+Bench of revision 4 and bise_long_reach revision 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each part's bench is its earlier bench with one more patch
+(``parts/rev4/tb.patch``, ``parts/long_reach_rev2/tb.patch``). The bench
+package expects ID 0x0B15_E004 or 0x0B15_E482 and takes BISnpInv as 4'h2, so
+CTRL reads 00000022 after reset. Sign-off takes twelve runs at most, so a
+run may name several tests (``+test=release,hot_line``), which follow each
+other in one simulation, and the four new tests ride on two of the twelve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test, in run
+     - what it checks
+   * - opcode_reset, in the registers run
+     - CTRL reads 00000022 after power-on, after rst_core_n alone and after
+       rst_reg_n alone, and an epoch over owned lines started from the value
+       read back sends every BISnp with opcode 4'h2.
+   * - hot_line, in the release run
+     - Case (a): a one-line region with LOG_EN, the snoop filter answering
+       3 cycles after sf_req with one owner, BIRspI 20 cycles after each
+       BISnp, and a request to the line in every cycle from before START.
+       From 200 cycles after the close on, every request to the line is
+       presented at n+3 and m2s_req_ready stays high for 600 cycles, in
+       transfer order. Case (b): 100 cycles after the close, START over 8 to
+       40 other owned lines with the stream still running: the first sf_req
+       comes within 20 cycles, every line is read and snooped, and the BISnp
+       of lines that fit in the table leave back to back. A third case starts
+       a new epoch while the last one's releases still drain, and a fourth
+       puts random traffic on a few hot lines, where each retired line's
+       entry must be freed within 128 cycles (192 in the derivative).
+   * - reg_reset_window, in the registers run
+     - rst_reg_n falls between edges and stays low, a CTRL write of
+       000000C3 is presented and held until reg_ack, rst_core_n is low for 2
+       to 4 cycles, and rst_reg_n stays low 20 to 40 more: no reg_ack comes
+       while rst_reg_n is low, and EPOCH reads 1. rst_mem_n is held across
+       the end of rst_core_n as well, with 8 lines logged, and the first
+       drained line is timed from its release.
+   * - reg_reset_replace, in the registers run
+     - A REGION_LINES write of 00000055 presented during rst_reg_n is
+       replaced by a read of REGION_LINES between the second and third
+       reg_clk edges after the release: the read returns 0. The same with a
+       START write replaced by a read of EPOCH leaves EPOCH unchanged.
+
+The monitors follow the mended rules: a domain reset still low at the end
+of rst_core_n keeps its domain in reset until its own release has passed
+the synchronizer, the model keeps the record of a line of the last epoch
+whose held requests still leave, and the check that m2s_req_ready is never
+low in two cycles running while releases wait skips the cycles after a
+request to a retired line, until its entry is freed. The release run judges
+at least 10 such cycles where it judged 20. Each new test fails on the
+sources of revision 3 and bise_long_reach revision 1 for its own fault, and
+the twelve runs pass on revision 4's and bise_long_reach revision 2's
+(faults_01).
 
 Checks of our own
 ~~~~~~~~~~~~~~~~~
@@ -2883,8 +3005,8 @@ What the models leave out
   rule, which counts only requests accepted before the fence.
 - After a close the next epoch starts only once every channel is empty,
   so START while held requests of the last epoch still drain is not
-  checked. The walker in the RTL waits for every entry of the last epoch to
-  be freed before its first insertion, which avoids two entries for a line.
+  checked. The walker in the RTL enters a line only once no entry of the
+  last epoch holds it, which avoids two entries for a line.
 - rst_core_n is taken only while no request or BIConflict is inside the
   engine, since the model has no host recovery for lost requests. The
   other resets, RwD with other opcodes and regions, SF_ERR and opcodes other
