@@ -23,6 +23,8 @@ include $(wildcard flow/handoff.mk)
 include $(wildcard eco/metal_rev2.mk)
 include $(wildcard parts/long_reach.mk)
 include $(wildcard parts/rev3.mk)
+include $(wildcard parts/rev4.mk)
+include $(wildcard parts/long_reach_rev2.mk)
 
 synth: $(SYN_NETLIST)
 
@@ -38,16 +40,17 @@ include tests/metal_rev2/mutants.mk
 
 # CONTINUOUS INTEGRATION
 # Function checks of the sign-off command on the sources, the flow through placement, the equivalence of
-# the placed netlist with the RTL, the early sign-off of the placed design, the project's own
-# floorplan, scan and cell-mix checks, and the bench in four states. The base part with its metal revision,
-# the derivative and revision 3 run as three lanes side by side, each with CI_LANE_THREADS threads and a log of
-# its own in CI_DIR; within a lane each step stops the lane when it fails.
+# the placed netlist with the RTL, the early sign-off of the placed design, and the project's own floorplan,
+# scan, spare and gate-enable checks, for each current part: revision 4 of bise and revision 2 of
+# bise_long_reach. A third lane runs the counter unit bench and the mutants of metal revision 2's patch,
+# which both parts carry, and revision 4's bench in four states. The lanes run side by side, each with
+# CI_LANE_THREADS threads and a log of its own in CI_DIR; within a lane each step stops the lane when it fails.
 CI_DIR ?= $(BUILD)/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_LANES ?= check-base long-reach-check rev3-check
+CI_LANES ?= rev4-check long-reach-rev2-check check-shared
 CI_LANE_THREADS ?= 5
 
-.PHONY: check check-base check-function check-early check-equivalence check-spares
+.PHONY: check check-shared check-equivalence check-early check-spares
 check:
 	rm -rf $(CI_DIR)/lanes
 	mkdir -p $(CI_DIR)/lanes
@@ -66,16 +69,8 @@ check:
 	test $$status = 0 || { echo "CHECK FAIL"; exit 1; }
 	@echo "CHECK PASS"
 
-check-base: check-function counters-bench metal-rev2-mutants bench-4state place check-equivalence check-early check-floorplan \
-    dft-checks check-spares
-
-# Coverage and mutants once a revision, at 800 MHz; the 1 GHz grade runs the same bench at its own clk_core
-# period. Revision 2 runs on the patched copy of the sources.
-check-function: metal-rev2-sources
-	signoff run signoff/$(TOP).toml --only $(CI_CHECKS) --out $(CI_DIR)/function -j $(THREADS)
-	signoff run signoff/$(TOP)_1ghz.toml --only lock,design,bench --out $(CI_DIR)/function_1ghz -j $(THREADS)
-	signoff run signoff/$(TOP)_metal_rev2.toml --only $(CI_CHECKS) --out $(CI_DIR)/function_metal_rev2 -j $(THREADS)
-	signoff run signoff/$(TOP)_metal_rev2_1ghz.toml --only lock,design,bench --out $(CI_DIR)/function_metal_rev2_1ghz -j $(THREADS)
+check-shared: counters-bench metal-rev2-mutants
+	$(MAKE) --no-print-directory rev4-bench-4state BENCH4_GRADES="design_rev4.json design_rev4_1ghz.json"
 
 check-equivalence: $(PNR_DIR)/3_place.odb
 	$(write_netlist)

@@ -63,11 +63,11 @@ $(REV2_PNR_DIR)/9_metal.odb: $(REV2_PNR_DIR)/metal.sha256
 # REPORTS AND CHECKS
 # The base layout's report and check targets, run on the revision's database. The placement, the chains and
 # the stages before the ECO are the base layout's.
-REV2_MAKE = $(MAKE) --no-print-directory REV2_SUBMAKE=1 PNR_DIR=$(REV2_PNR_DIR) FINAL_DB=$(REV2_PNR_DIR)/9_metal.odb \
+REV2_MAKE = $(MAKE) --no-print-directory SUBMAKE=metal_rev2 PNR_DIR=$(REV2_PNR_DIR) FINAL_DB=$(REV2_PNR_DIR)/9_metal.odb \
     ROUTE_MARKER_REPORTS=$(REV2_PNR_DIR)/reports/metal_route_drc.rpt DFT_DIR=$(REV2_DIR)/dft \
     DFT_CHAIN_REPORT=$(BASE_PNR_DIR)/reports/scan_chains.txt HOLD_STAGE_DIR=$(BASE_PNR_DIR) \
     RTL_LIST=$(REV2_SRC)/files.f XCHECK_PLUSARGS=+identifier=0B15E002
-REV2_HANDOFF = $(MAKE) --no-print-directory REV2_SUBMAKE=1 HANDOFF_DIR=$(BUILD)/handoff_metal_rev2 \
+REV2_HANDOFF = $(MAKE) --no-print-directory SUBMAKE=metal_rev2 HANDOFF_DIR=$(BUILD)/handoff_metal_rev2 \
     HANDOFF_DB=$(REV2_PNR_DIR)/9_metal.odb HANDOFF_GDS=$(REV2_PNR_DIR)/$(TOP).gds VIEWS_DIR=views/metal_rev2
 
 .PHONY: metal-rev2-build metal-rev2-checks metal-rev2-handoff metal-rev2-views-update metal-rev2-hold
@@ -121,11 +121,3 @@ metal-rev2-checks: metal-rev2-build
 	$(MAKE) --no-print-directory counters-bench metal-rev2-mutants || status=1; \
 	exit $$status
 
-# SIGN-OFF AND HAND-OFF
-# make signoff and make handoff take both revisions, the base first; a sub-make of a revision or part takes neither.
-ifeq ($(REV2_SUBMAKE)$(LR_SUBMAKE)$(R3_SUBMAKE),)
-SIGNOFF_CONFIGS += $(REV2_CONFIGS)
-SIGNOFF_MORE_CHECKS += metal-rev2-checks
-signoff: metal-rev2-build
-handoff: metal-rev2-handoff
-endif

@@ -25,9 +25,12 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_L
 
 handoff-views: $(HANDOFF_VIEWS)
 
+# A part's own sub-make builds and checks its views; make handoff at the top takes every current part.
+ifneq ($(SUBMAKE),)
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) check-views
 	@ls -l $(HANDOFF_VIEWS)
+endif
 
 # Runs one step ($1) of flow/handoff.tcl with the variables $2 into its log ($3), and removes the step's
 # outputs ($4) when it fails.
@@ -108,6 +111,3 @@ views-update: $(HANDOFF_VIEWS)
 	$(MAKE) check-views
 	@mkdir -p $(VIEWS_DIR)
 	cp $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/$(TOP)_spares.csv $(VIEWS_DIR)/
-
-# Sign-off compares the committed views with these, so it needs them built.
-signoff: $(HANDOFF_VIEWS)

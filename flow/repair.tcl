@@ -33,6 +33,37 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# PORT BUFFERS AFTER REPAIR
+# Where placement repair had already buffered an input, buffer_ports took that buffer for the port's own and
+# timing repair then removed it, leaving the port on logic. Such a port gets its buffer back here, kept
+# (dont_touch) since the clock tree stage's repair removes it too, and named as buffer_ports names its own so
+# that the hold steps find it. The clocks and scan_mode, which the constraints hold constant, keep none, as
+# buffer_ports leaves them.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk_core clk_scan scan_mode}} continue
+  set port_net [$bterm getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {![llength $loads]} continue
+  set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set logic_net [new_net ${name}_logic]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $logic_net
+  }
+  set inst [odb::dbInst_create $block [find_master $port_buffer] input_${name}]
+  [$inst findITerm A] connect $port_net
+  [$inst findITerm Y] connect $logic_net
+  lassign [$bterm getFirstPinLocation] found x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  puts "port buffer added at [$bterm getName]"
+}
 detailed_placement
 check_placement -verbose
 

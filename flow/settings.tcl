@@ -150,12 +150,15 @@ set metal_rev_pattern {^u_regs\.u_metal_rev\.g_bit\\?\[(\d)\\?\]\.u_(high|low)$}
 # PLACEMENT
 # Unconstrained endpoints that are expected, and that the flow's check of the constraints lets pass. The
 # forwarded clock ports carry a generated clock and no data. The first synchronizer stages of rst_mem_n and
-# rst_reg_n are bounded by set_max_delay from their unclocked pins, which the timer does not count.
+# rst_reg_n, on their own clocks and on the root clock, are bounded by set_max_delay from their unclocked pins,
+# which the timer does not count.
 set accepted_unconstrained {
   drain_clk
   reg_clk
   u_clkrst.u_mem_reset_sync.u_stage0/D
   u_clkrst.u_reg_reset_sync.u_stage0/D
+  u_clkrst.u_mem_root_sync.u_stage0/D
+  u_clkrst.u_reg_root_sync.u_stage0/D
 }
 set place_density 0.62
 set place_utilization_limit 0.70       ;# cells, taps and macros over the core after placement

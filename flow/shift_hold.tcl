@@ -53,9 +53,11 @@ proc input_loads {net} {
 }
 
 foreach port [dict keys $short] {
-  # A hold delay cell of the clock tree stage may stand between the port and its buffer.
+  # A hold delay cell of the clock tree stage, or a hold buffer of its repair, may stand between the port and
+  # its buffer.
   set loads [input_loads [[$block findBTerm $port] getNet]]
-  if {[llength $loads] == 1 && [string match hold_delay* [[[lindex $loads 0] getInst] getName]]} {
+  if {[llength $loads] == 1 && ([string match hold_delay* [[[lindex $loads 0] getInst] getName]]
+      || [string match HB* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
     set loads [input_loads [[[[lindex $loads 0] getInst] findITerm Y] getNet]]
   }
   if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {

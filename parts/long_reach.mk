@@ -27,7 +27,7 @@ $(LR_SRC)/files.f: $(LR_SRC)/inputs.sha256
 # The same script and settings as the base part, on the derivative's sources and top.
 LR_SYN_DIR := $(LR_DIR)/syn
 LR_SYN_NETLIST := $(LR_SYN_DIR)/$(LR_TOP).v
-LR_SYNTH_MAKE = $(MAKE) --no-print-directory LR_SUBMAKE=1 TOP=$(LR_TOP) RTL_LIST=$(LR_SRC)/files.f SYN_DIR=$(LR_SYN_DIR) \
+LR_SYNTH_MAKE = $(MAKE) --no-print-directory SUBMAKE=long_reach TOP=$(LR_TOP) RTL_LIST=$(LR_SRC)/files.f SYN_DIR=$(LR_SYN_DIR) \
     RTL_SOURCES="$$(find $(LR_SRC)/rtl -type f | sort | tr '\n' ' ')"
 
 .PHONY: long-reach-synth
@@ -91,15 +91,6 @@ long-reach-handoff: long-reach-build
 
 long-reach-views-update: long-reach-build
 	$(LR_MAKE) views-update
-
-# SIGN-OFF AND HAND-OFF
-# make signoff and make handoff take the derivative after the base part and its revisions.
-ifeq ($(REV2_SUBMAKE)$(LR_SUBMAKE)$(R3_SUBMAKE),)
-SIGNOFF_CONFIGS += $(LR_CONFIGS)
-SIGNOFF_MORE_CHECKS += long-reach-checks
-signoff: long-reach-build
-handoff: long-reach-handoff
-endif
 
 # CONTINUOUS INTEGRATION
 # The derivative's function checks, its macro clock gating on the RTL, its flow through placement with the

@@ -26,7 +26,7 @@ $(R3_SRC)/files.f: $(R3_SRC)/inputs.sha256
 # SYNTHESIS
 # The same script and settings as the base part, on revision 3's sources.
 R3_SYN_DIR := $(R3_DIR)/syn
-R3_SYNTH_MAKE = $(MAKE) --no-print-directory R3_SUBMAKE=1 RTL_LIST=$(R3_SRC)/files.f SYN_DIR=$(R3_SYN_DIR) \
+R3_SYNTH_MAKE = $(MAKE) --no-print-directory SUBMAKE=rev3 RTL_LIST=$(R3_SRC)/files.f SYN_DIR=$(R3_SYN_DIR) \
     RTL_SOURCES="$$(find $(R3_SRC)/rtl -type f | sort | tr '\n' ' ')"
 
 .PHONY: rev3-synth
@@ -90,15 +90,6 @@ rev3-handoff: rev3-build
 
 rev3-views-update: rev3-build
 	$(R3_MAKE) views-update
-
-# SIGN-OFF AND HAND-OFF
-# make signoff and make handoff take revision 3 after the base part, its metal revision and the derivative.
-ifeq ($(REV2_SUBMAKE)$(LR_SUBMAKE)$(R3_SUBMAKE),)
-SIGNOFF_CONFIGS += $(R3_CONFIGS)
-SIGNOFF_MORE_CHECKS += rev3-checks
-signoff: rev3-build
-handoff: rev3-handoff
-endif
 
 # CONTINUOUS INTEGRATION
 # Revision 3's function checks, its macro clock gating on the RTL, its flow through placement with the

@@ -107,3 +107,20 @@ spare-reach:
 	@mkdir -p $(DFT_DIR)
 	$(PYTHON) scripts/spare_reach.py --def $(SPARE_DEF) --lef $(SPARE_LEFS) --reach $(SPARE_REACH) \
 	    --report $(DFT_DIR)/spare_reach.txt
+
+# DIVIDER GATE ENABLES
+# The fan-in of both divider gate enables, through asynchronous set and clear pins too, on the final netlist
+# unless GATE_CHECK_NETLIST names another.
+GATE_CHECK_NETLIST ?= $(PNR_DIR)/bise_eco.v
+GATE_CHECK_DIR ?= $(DFT_DIR)/gate_enables
+
+.PHONY: gate-enables
+gate-enables:
+	@test -f $(GATE_CHECK_NETLIST) || { echo "FAIL: no netlist $(GATE_CHECK_NETLIST)"; exit 1; }
+	@mkdir -p $(GATE_CHECK_DIR)
+	rm -f $(GATE_CHECK_DIR)/report.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) GATE_NETLIST=$(GATE_CHECK_NETLIST) GATE_TOP=$(TOP) GATE_REPORT=$(GATE_CHECK_DIR)/report.txt \
+	    $(PNR_EXE) -no_init -exit scripts/gate_enable_check.tcl > $(GATE_CHECK_DIR)/check.log 2>&1 \
+	    || { tail -5 $(GATE_CHECK_DIR)/check.log; echo "GATE ENABLES FAIL: the check did not run"; exit 1; }
+	@cat $(GATE_CHECK_DIR)/report.txt
+	@grep -qx "GATE ENABLES PASS" $(GATE_CHECK_DIR)/report.txt

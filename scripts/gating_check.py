@@ -115,7 +115,8 @@ def prepare(args):
             fail(f"{len(problems)} of {len(PINS)} macro clock pins not found with their clock gate")
 
     # STIMULUS
-    # Any other name than idle is a run of the bench, at its seed in the design file.
+    # Any other name than idle is a run of the bench, at its seed in the design file. A run may chain several
+    # tests (+test=release,hot_line), and is taken whole.
     if args.stimulus == "idle":
         stimulus = [args.idle_testbench]
         stimulus_top = "idle_tb"
@@ -123,7 +124,9 @@ def prepare(args):
         plusargs = f"+period_ns={period}"
     else:
         bench = design["bench"]
-        runs = [words for words in bench["plusargs"] if f"+test={args.stimulus}" in words.split()]
+        runs = [words for words in bench["plusargs"]
+                if any(word.startswith("+test=") and args.stimulus in word[len("+test="):].split(",")
+                       for word in words.split())]
         if len(runs) != 1:
             fail(f"no bench run test={args.stimulus} in {args.design_json}")
         stimulus = bench["files"]

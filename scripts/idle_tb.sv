@@ -127,7 +127,7 @@ module idle_tb;
   logic [31:0] expected_identifier = 32'h0B15_E001;  // +identifier=HEX for another part or revision
   logic [45:0] region_base = 46'h0123_4567_8000;
   logic [31:0] region_lines = 32'd1100;
-  logic [31:0] control = 32'h0000_00C2;          // LOG_EN, SNP_OPCODE BISnpInv, START clear
+  logic [31:0] control = 32'h0000_0022;          // LOG_EN, SNP_OPCODE BISnpInv, START clear
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
