@@ -2,7 +2,7 @@
 # gate reset, its SNP_OPCODE reset value and its conflict-table release mended, laid out anew on the base's
 # outline and pins.
 include = "signoff/bise_rev4.limits.toml"
-design = "design_rev3.json"
+design = "design_rev4.json"
 
 # MODES
 [[mode]]

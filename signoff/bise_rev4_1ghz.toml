@@ -2,7 +2,7 @@
 # gate reset, its SNP_OPCODE reset value and its conflict-table release mended, laid out anew on the base's
 # outline and pins.
 include = "signoff/bise_rev4_1ghz.limits.toml"
-design = "design_rev3_1ghz.json"
+design = "design_rev4_1ghz.json"
 
 # MODES
 [[mode]]
