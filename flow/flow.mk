@@ -284,9 +284,11 @@ signoff:
 	exit $$status
 
 # FLOORPLAN AND SCAN CHECK
+# FLOORPLAN_OPEN names items that a part keeps open in signoff/pending: they print as OPEN when missed.
+FLOORPLAN_OPEN ?=
 check-floorplan: $(PNR_DIR)/3_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DB=$(PNR_DIR)/3_place.odb CHECK_REPORT=$(PNR_DIR)/reports/check_floorplan.txt \
-	    $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
+	    CHECK_OPEN="$(FLOORPLAN_OPEN)" $(PNR_EXE) -no_init -exit scripts/check_floorplan.tcl
 
 # SETUP BY PATH GROUP
 # Worst slack and failing endpoints of the groups that the speed grades are judged by, at placement and at

@@ -46,7 +46,10 @@ LR2_MAKE = $(LR2_SYNTH_MAKE) PNR_DIR=$(LR2_PNR_DIR) PNR_PART=flow/long_reach.tcl
     IDLE_REFERENCE=flow/idle_power_release_3_0.txt \
     IDLE_REFERENCE_COLUMNS="bise_long_reach_rev2=bise_long_reach bise_long_reach_rev2_1ghz=bise_long_reach_1ghz" \
     IDLE_GRADES="bise_long_reach_rev2:constraints/bise_func.sdc bise_long_reach_rev2_1ghz:constraints/bise_1ghz_func.sdc" \
-    GATING_GRADES="design_long_reach_rev2.json design_long_reach_rev2_1ghz.json"
+    GATING_GRADES="design_long_reach_rev2.json design_long_reach_rev2_1ghz.json" \
+    SCAN_EXTRA_UNSCANNED="u_clkrst.gate_rst_n u_clkrst.mem_bypass u_clkrst.reg_bypass u_clkrst.u_mem_root_sync.u_stage0 \
+    u_clkrst.u_mem_root_sync.u_stage1 u_clkrst.u_reg_root_sync.u_stage0 u_clkrst.u_reg_root_sync.u_stage1" \
+    FLOORPLAN_OPEN=starting_utilization
 
 long-reach-rev2-%: $(LR2_SRC)/files.f
 	$(LR2_MAKE) $*

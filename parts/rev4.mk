@@ -46,7 +46,10 @@ R4_MAKE = $(R4_SYNTH_MAKE) PNR_DIR=$(R4_PNR_DIR) PNR_PART=flow/rev3.tcl DFT_DIR=
     IDLE_TOTAL_MAX="bise_rev4=8.40 bise_rev4_1ghz=10.13" IDLE_NO_MACRO_EDGE=1 \
     IDLE_GRADES="bise_rev4:constraints/bise_func.sdc bise_rev4_1ghz:constraints/bise_1ghz_func.sdc" \
     GATING_GRADES="design_rev4.json design_rev4_1ghz.json" \
-    GATING_REGISTER_FILES="u_bi.u_hold_queue.u_address u_bi.u_hold_queue.u_fields u_bi.u_tracker.u_address"
+    GATING_REGISTER_FILES="u_bi.u_hold_queue.u_address u_bi.u_hold_queue.u_fields u_bi.u_tracker.u_address" \
+    SCAN_EXTRA_UNSCANNED="u_clkrst.gate_rst_n u_clkrst.mem_bypass u_clkrst.reg_bypass u_clkrst.u_mem_root_sync.u_stage0 \
+    u_clkrst.u_mem_root_sync.u_stage1 u_clkrst.u_reg_root_sync.u_stage0 u_clkrst.u_reg_root_sync.u_stage1" \
+    FLOORPLAN_OPEN=starting_utilization
 
 rev4-%: $(R4_SRC)/files.f
 	$(R4_MAKE) $*

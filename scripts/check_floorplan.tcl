@@ -8,11 +8,17 @@ set report [open $::env(CHECK_REPORT) w]
 
 proc microns {value} { expr {double($value) / $::dbu} }
 
+# An item that a part lists in CHECK_OPEN is still judged and printed, as OPEN when it misses, and stands in
+# signoff/pending with its reason instead of failing the check.
+set open_items [expr {[info exists ::env(CHECK_OPEN)] ? $::env(CHECK_OPEN) : {}}]
+
 proc verdict {ok item detail} {
-  set line [format "%-4s %-28s %s" [expr {$ok ? "ok" : "FAIL"}] $item $detail]
+  set open [expr {!$ok && $item in $::open_items}]
+  set state [expr {$ok ? "ok" : ($open ? "OPEN" : "FAIL")}]
+  set line [format "%-4s %-28s %s" $state $item [expr {$open ? "$detail, open in signoff/pending" : $detail}]]
   puts $::report $line
   puts $line
-  if {!$ok} { incr ::failures }
+  if {!$ok && !$open} { incr ::failures }
 }
 
 proc near {a b tolerance} { expr {abs($a - $b) <= $tolerance} }

@@ -13,6 +13,8 @@ MACRO_MODELS := $(sort $(wildcard rtl/models/*.v))
 XCHECK_DESIGN ?= $(DFT_NETLIST)
 MIX_DB ?= $(DFT_DB)
 SLVT_LIMIT ?= 28
+# Flops of a part's clock and reset block that stay off the chains beside the base's (scripts/scan_shift.py).
+SCAN_EXTRA_UNSCANNED ?=
 
 .PHONY: dft-checks scan-shift xcheck cell-mix bench-4state
 
@@ -38,7 +40,8 @@ scan-shift:
 	$(if $(filter $(DFT_DB_NETLIST),$(DFT_NETLIST)),$(write_netlist))
 	$(PYTHON) scripts/scan_shift.py prepare --netlist $(DFT_NETLIST) --chain-report $(DFT_CHAIN_REPORT) \
 	    --cell-models $(CELL_MODEL_DIR) --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) \
-	    --testbench scripts/scan_shift_tb.sv --top $(TOP) --out $(SCAN_DIR)
+	    --testbench scripts/scan_shift_tb.sv --top $(TOP) --out $(SCAN_DIR) \
+	    $(if $(SCAN_EXTRA_UNSCANNED),--expected-unscanned $(SCAN_EXTRA_UNSCANNED))
 	status=0; $(call SIM_NETLIST_RUN,scan_shift_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR)/sim.log,+chains=$(SCAN_DIR)/chains.hex) \
 	    || status=$$?; \
 	$(PYTHON) scripts/scan_shift.py report --out $(SCAN_DIR) --log $(SCAN_DIR)/sim.log \

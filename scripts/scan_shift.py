@@ -255,7 +255,7 @@ def prepare(args):
     # UNSCANNED FLOPS
     unscanned = [flop for flop in flops if flop not in on_chains]
     matched = {name: [flop for flop in unscanned if flop == name or flop.startswith(name + "$")]
-               for name in EXPECTED_UNSCANNED}
+               for name in EXPECTED_UNSCANNED + args.expected_unscanned}
 
     with open(os.path.join(args.out, "chains.hex"), "w") as handle:
         for chain in chains:
@@ -364,6 +364,8 @@ def main():
     first.add_argument("--macro-models", nargs="+", required=True)
     first.add_argument("--testbench", required=True)
     first.add_argument("--top", default="bise", help="module name of the design under test")
+    first.add_argument("--expected-unscanned", nargs="*", default=[],
+                       help="further flops of a part that stay off the chains, by cell or register name")
     first.add_argument("--out", required=True)
     second = commands.add_parser("report")
     second.add_argument("--out", required=True)
