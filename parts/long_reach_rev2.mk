@@ -47,7 +47,8 @@ LR2_MAKE = $(LR2_SYNTH_MAKE) PNR_DIR=$(LR2_PNR_DIR) PNR_PART=flow/long_reach.tcl
     IDLE_REFERENCE_COLUMNS="bise_long_reach_rev2=bise_long_reach bise_long_reach_rev2_1ghz=bise_long_reach_1ghz" \
     IDLE_GRADES="bise_long_reach_rev2:constraints/bise_func.sdc bise_long_reach_rev2_1ghz:constraints/bise_1ghz_func.sdc" \
     GATING_GRADES="design_long_reach_rev2.json design_long_reach_rev2_1ghz.json" \
-    SCAN_EXTRA_UNSCANNED="u_clkrst.gate_rst_n u_clkrst.mem_bypass u_clkrst.reg_bypass u_clkrst.u_mem_root_sync.u_stage0 \
+    SCAN_EXTRA_UNSCANNED="u_clkrst.u_core_reset_sync.u_stage2 u_clkrst.gate_rst_n u_clkrst.mem_bypass u_clkrst.reg_bypass \
+    u_clkrst.u_mem_root_sync.u_stage0 \
     u_clkrst.u_mem_root_sync.u_stage1 u_clkrst.u_reg_root_sync.u_stage0 u_clkrst.u_reg_root_sync.u_stage1" \
     FLOORPLAN_OPEN=starting_utilization
 
@@ -83,9 +84,20 @@ long-reach-rev2-checks: long-reach-rev2-build
 	$(MAKE) --no-print-directory long-reach-rev2-hold || status=1; \
 	exit $$status
 
+# DROP-IN
+# Revision 2's hand-off LEF against the derivative's first committed one: size, pin names, directions, layers
+# and shapes.
+.PHONY: long-reach-rev2-dropin
+long-reach-rev2-dropin: $(LR2_SRC)/files.f
+	$(LR2_MAKE) $(BUILD)/handoff_long_reach_rev2/$(LR2_TOP).lef
+	$(PYTHON) scripts/lef_dropin.py --base views/long_reach/$(LR2_TOP).lef \
+	    --revised $(BUILD)/handoff_long_reach_rev2/$(LR2_TOP).lef --macro $(LR2_TOP) \
+	    --report $(BUILD)/handoff_long_reach_rev2/$(LR2_TOP)_dropin.txt
+
 # HAND-OFF
 long-reach-rev2-handoff: long-reach-rev2-build
 	$(LR2_MAKE) handoff
+	$(MAKE) --no-print-directory long-reach-rev2-dropin
 
 long-reach-rev2-views-update: long-reach-rev2-build
 	$(LR2_MAKE) views-update

@@ -47,7 +47,8 @@ R4_MAKE = $(R4_SYNTH_MAKE) PNR_DIR=$(R4_PNR_DIR) PNR_PART=flow/rev3.tcl DFT_DIR=
     IDLE_GRADES="bise_rev4:constraints/bise_func.sdc bise_rev4_1ghz:constraints/bise_1ghz_func.sdc" \
     GATING_GRADES="design_rev4.json design_rev4_1ghz.json" \
     GATING_REGISTER_FILES="u_bi.u_hold_queue.u_address u_bi.u_hold_queue.u_fields u_bi.u_tracker.u_address" \
-    SCAN_EXTRA_UNSCANNED="u_clkrst.gate_rst_n u_clkrst.mem_bypass u_clkrst.reg_bypass u_clkrst.u_mem_root_sync.u_stage0 \
+    SCAN_EXTRA_UNSCANNED="u_clkrst.u_core_reset_sync.u_stage2 u_clkrst.gate_rst_n u_clkrst.mem_bypass u_clkrst.reg_bypass \
+    u_clkrst.u_mem_root_sync.u_stage0 \
     u_clkrst.u_mem_root_sync.u_stage1 u_clkrst.u_reg_root_sync.u_stage0 u_clkrst.u_reg_root_sync.u_stage1" \
     FLOORPLAN_OPEN=starting_utilization
 
