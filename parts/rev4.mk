@@ -36,11 +36,11 @@ rev4-synth: $(R4_SRC)/files.f
 	$(R4_SYNTH_MAKE) synth
 
 # LAYOUT
-# The base's flow, settings and pin table with revision 3's layout settings, and revision 4's limits named for
-# the floorplan check: make rev4-STAGE runs make STAGE on revision 4 (floorplan, place, global-route, eco and
-# the rest).
+# The base's flow, settings and pin table with revision 3's layout settings read through flow/rev4.tcl, which
+# adds revision 4's limits and shift-mode hold margin: make rev4-STAGE runs make STAGE on revision 4 (floorplan,
+# place, global-route, eco and the rest).
 R4_PNR_DIR := $(R4_DIR)/pnr
-R4_MAKE = $(R4_SYNTH_MAKE) PNR_DIR=$(R4_PNR_DIR) PNR_PART=flow/rev3.tcl DFT_DIR=$(R4_DIR)/dft SIGNOFF_NAME=$(TOP)_rev4 \
+R4_MAKE = $(R4_SYNTH_MAKE) PNR_DIR=$(R4_PNR_DIR) PNR_PART=flow/rev4.tcl DFT_DIR=$(R4_DIR)/dft SIGNOFF_NAME=$(TOP)_rev4 \
     HANDOFF_DIR=$(BUILD)/handoff_rev4 VIEWS_DIR=views/rev4 XCHECK_PLUSARGS=+identifier=0B15E004 \
     IDLE_REFERENCE=flow/idle_power_release_2_3.txt IDLE_REFERENCE_COLUMNS="bise_rev4=bise bise_rev4_1ghz=bise_1ghz" \
     IDLE_TOTAL_MAX="bise_rev4=8.40 bise_rev4_1ghz=10.13" IDLE_NO_MACRO_EDGE=1 \
