@@ -2,6 +2,8 @@
 # same mends as revision 4 of bise, laid out anew.
 include = "signoff/bise_long_reach_rev2.limits.toml"
 design = "design_long_reach_rev2.json"
+# The timing audits took over an hour with three runs on the machine, so every tool's time-out is doubled.
+patience = 6
 
 # MODES
 [[mode]]

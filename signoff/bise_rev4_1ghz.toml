@@ -3,6 +3,8 @@
 # outline and pins.
 include = "signoff/bise_rev4_1ghz.limits.toml"
 design = "design_rev4_1ghz.json"
+# The timing audits took over an hour with three runs on the machine, so every tool's time-out is doubled.
+patience = 6
 
 # MODES
 [[mode]]
