@@ -16,16 +16,17 @@ A stage is run again when the content of its inputs changes.
    * - ``make check``
      - The test command of CI. It runs three lanes side by side, each with
        ``CI_LANE_THREADS`` threads (5) and its log in ``build/ci/lanes``:
-       the base part with revision 2, bise_long_reach, and revision 3. Each
-       lane runs sign-off's lock, design and bench checks on its sources at
-       both grades, with coverage and mutants at 800 MHz, then the flow
-       through placement at 1 GHz, the equivalence check of the placed
-       netlist, the early sign-off of the placed DEF, and the floorplan,
-       scan shift, four-state, cell-mix and spare-reach checks. The two
-       gated parts add the macro clock gating check on their RTL and the
-       static drop at the floorplan. The base lane also runs its bench in
-       the four-state simulator at both grades, the counter unit bench and
-       the mutant check of revision 2's changed lines.
+       revision 4 of bise, revision 2 of bise_long_reach, and a shared lane.
+       Each part's lane runs sign-off's lock, design and bench checks on its
+       sources at both grades, with coverage and mutants at 800 MHz, its
+       macro clock gating check on the RTL, then the flow through placement
+       at 1 GHz, the static drop at the floorplan, the equivalence check of
+       the placed netlist, the early sign-off of the placed DEF, the
+       floorplan, scan shift, four-state, cell-mix and spare-reach checks,
+       and the divider gate enables of its synthesized netlist. The shared
+       lane runs the counter unit bench, the mutant check of revision 2's
+       changed lines, which both parts carry, and revision 4's bench in the
+       four-state simulator.
    * - ``make bench-4state``
      - every bench run on the RTL in the four-state simulator with the kit's
        cell models at the clk_core period of each grade (``SEEDS=20`` runs
@@ -37,14 +38,13 @@ A stage is run again when the content of its inputs changes.
    * - ``make eco``
      - the ECO stage on the routed database, with its timing summary
    * - ``make signoff``
-     - a rebuild to GDS of the base layout, metal revision 2,
-       bise_long_reach and revision 3, then a whole sign-off run of each of
-       their eight configurations, two at a time (``SIGNOFF_LANES``, each
-       with ``SIGNOFF_JOBS`` jobs, 6), beside a lane that runs the project's
-       own checks of every part; the logs go to ``build/signoff_logs``
-       (``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv`` and then runs
-       the configurations one at a time, and ``SIGNOFF_FLAGS=--release``
-       applies the release bars)
+     - a rebuild to GDS of revision 4 and bise_long_reach revision 2, then a
+       whole sign-off run of each of their four configurations, two at a
+       time (``SIGNOFF_LANES``, each with ``SIGNOFF_JOBS`` jobs, 6), beside a
+       lane that runs the project's own checks of both parts; the logs go to
+       ``build/signoff_logs`` (``SIGNOFF_FLAGS=--record`` renews
+       ``runs/signoff.csv`` and then runs the configurations one at a time,
+       and ``SIGNOFF_FLAGS=--release`` applies the release bars)
    * - ``make hold-report``
      - the cells added for hold on the routed layout by endpoint class and
        stage, and each class's hold slack at FF before repair in both modes
@@ -55,19 +55,63 @@ A stage is run again when the content of its inputs changes.
      - the worst setup slack and failing endpoints of each path group at
        placement and at global route
    * - ``make handoff``
-     - the hand-off views of every part and revision from their final
-       databases, their check, the list of masks that revision 2 changes,
-       and revision 3's LEF against the base's
+     - the hand-off views of revision 4 and bise_long_reach revision 2 from
+       their final databases, their check, and revision 4's LEF against the
+       base's
+   * - ``make rev4-STAGE``, ``make long-reach-rev2-STAGE``
+     - any stage of the flow on revision 4 in ``build/rev4`` (revision 3's
+       settings) or on bise_long_reach revision 2 in
+       ``build/long_reach_rev2`` (the derivative's settings), from the
+       released sources with each part's patches and ``parts/rev4/`` or
+       ``parts/long_reach_rev2/``
+   * - ``make rev4-checks``, ``make long-reach-rev2-checks``
+     - each part built to GDS and the project's own checks on it, as for
+       revision 3 and the derivative below, with the divider gate enables of
+       the final netlist
+   * - ``make gate-enables``
+     - the input ports in the fan-in of both divider gate enables, through
+       logic and through registers' asynchronous set and clear pins, on the
+       final netlist (``GATE_CHECK_NETLIST`` names another), failing on any
+       input port found
+   * - ``make ir-floorplan``
+     - the static drop at the floorplan, with the grid built and only the
+       macros drawing current at the 1 GHz macro power, failing over 2 %
+       (``make long-reach-ir-floorplan`` on bise_long_reach)
+   * - ``make views-update``
+     - copies a checked LEF, timing models and spare map into ``views/``
+   * - ``make spare-reach``
+     - the distance from every placed cell to the nearest spare group's
+       middle on the routed DEF (``SPARE_DEF`` names another), failing over
+       20 um (``scripts/spare_reach.py``)
+   * - ``make spare-picture``
+     - the spare groups over the outline as SVG
+       (``doc/images/bise_spares.svg``)
+   * - ``make pin-plan``
+     - writes the stated pin table ``flow/pins.csv`` again from the edge
+       groups of the settings, which would move pins that chip integration
+       already uses, so the table is written once for a stated outline and
+       committed
+   * - ``make counters-bench``, ``make metal-rev2-mutants``
+     - the counter unit bench on the patched copy (``COUNTERS_RTL`` names
+       another RTL folder), and the hand-listed mutants of the patch's
+       changed lines
+
+The targets below build the released revisions (the base layout, metal
+revision 2, bise_long_reach's first layout and revision 3). They stay in
+the tree outside make signoff, make handoff and CI, and run as released at
+release 4.0's commit (076cb55).
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
    * - ``make metal-rev2``
      - the ECO stage of metal revision 2 on the base database, with its
        timing summary and spare mapping table
    * - ``make metal-rev2-checks``
      - the project's own checks on the revision 2 layout, its hold cells
        against the base, the counter unit bench and the mutant check
-   * - ``make counters-bench``, ``make metal-rev2-mutants``
-     - the counter unit bench on the patched copy (``COUNTERS_RTL`` names
-       another RTL folder), and the hand-listed mutants of the patch's
-       changed lines
    * - ``make long-reach-STAGE``
      - any stage of the base's flow on bise_long_reach in
        ``build/long_reach``, with its settings (``flow/long_reach.tcl``)
@@ -88,24 +132,6 @@ A stage is run again when the content of its inputs changes.
    * - ``make long-reach-handoff``
      - the hand-off views of bise_long_reach into
        ``build/handoff_long_reach`` and their check
-   * - ``make ir-floorplan``
-     - the static drop at the floorplan, with the grid built and only the
-       macros drawing current at the 1 GHz macro power, failing over 2 %
-       (``make long-reach-ir-floorplan`` on bise_long_reach)
-   * - ``make views-update``
-     - copies a checked LEF, timing models and spare map into ``views/``
-   * - ``make spare-reach``
-     - the distance from every placed cell to the nearest spare group's
-       middle on the routed DEF (``SPARE_DEF`` names another), failing over
-       20 um (``scripts/spare_reach.py``)
-   * - ``make spare-picture``
-     - the spare groups over the outline as SVG
-       (``doc/images/bise_spares.svg``)
-   * - ``make pin-plan``
-     - writes the stated pin table ``flow/pins.csv`` again from the edge
-       groups of the settings, which would move pins that chip integration
-       already uses, so the table is written once for a stated outline and
-       committed
    * - ``make long-reach-pins``
      - writes ``flow/pins_long_reach.csv`` from ``flow/pins.csv``, with the
        notch-edge pins moved east with the notch

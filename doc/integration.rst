@@ -331,7 +331,7 @@ rst_core_n is the block reset. It asserts asynchronously in every domain, so
 every output of the engine can change at any point of a cycle after it falls.
 The dividers stop at a clk_core edge: each forwarded clock gives at most one
 more whole pulse, at the first or second clk_core edge after the fall, and
-then stays low. Its release passes a two-flop synchronizer on clk_core, and
+then stays low. Its release passes a three-flop synchronizer on clk_core, and
 the dividers restart in phase from that edge. rst_mem_n and rst_reg_n are
 synchronized on their own domain clock and act as synchronous resets of that
 domain alone, together with the core reset. They can be asserted and
@@ -343,9 +343,9 @@ A domain leaves reset when both its own reset and rst_core_n have been
 released. For rst_mem_n or rst_reg_n and the end edge of rst_core_n, the
 first edge of drain_clk and reg_clk:
 
-- released before rst_core_n rises, and sampled high on clk_core at least
-  one cycle before rst_core_n is, the domain leaves reset with the core, at
-  the end edge;
+- released before rst_core_n rises, and so sampled high on clk_core no
+  later than rst_core_n is, the domain leaves reset with the core, at the
+  end edge;
 - still low when rst_core_n rises, the domain stays in reset until its own
   release has passed its two synchronizer flops. It leaves reset at the third
   edge of drain_clk or reg_clk that samples its reset high, the end edge
@@ -464,8 +464,8 @@ A metal fix uses the map as follows:
   (``metal_rev[N]`` lines in the map, ``used`` and ``free``). The new value
   is the next free one in the part's revision table (*Burgasa-BISE
   interface*, "Metal revisions"), so the next fix of release 2.2's layers
-  reads 4, since revision 3's layers hold 3. Software matches ID bits 31:4
-  only.
+  reads 5, since revisions 3 and 4 hold 3 and 4. Software matches ID bits
+  31:4 only.
 
 A fix is a scripted stage on the released database, signed off with a
 configuration of its own. Metal revision 2 below is the first.
@@ -642,6 +642,32 @@ The chip's floorplan and top-level routing do not change. The timing model
 is built from revision 3's own layout, so the chip is timed again with it.
 The power figures are revision 3's targets. The measured ones are recorded
 in runs/ once its layout is signed off.
+
+Revision 4 and bise_long_reach revision 2
+-----------------------------------------
+
+Revision 4 of ``bise`` and revision 2 of ``bise_long_reach`` are new base
+layers of each part, on every mask, that mend five faults of the earlier
+revisions (*Burgasa-BISE interface*, "Metal revisions"). Each keeps its
+cell name, outline, signal pins and supply pins, and its hand-off LEF
+equals its released one in size, pin names, directions, layers and shapes
+(``make rev4-dropin`` against the base's, ``make long-reach-rev2-dropin``
+against bise_long_reach's first), so it drops into the same place. Its
+timing models, parasitics and spare map are its own (``views/rev4/``,
+``views/long_reach_rev2/``), so the chip is timed again with them.
+
+What the neighbours see:
+
+- ID 0x0B15_E004 and 0x0B15_E482.
+- CTRL reads 0x0000_0022 after reset, so the first epoch snoops with
+  BISnpInv unless software writes another opcode.
+- A drain or register reset still low when rst_core_n is released keeps
+  its domain in reset until its own release has passed its synchronizer
+  (see "Resets"), and after rst_core_n falls each forwarded clock may give
+  one more whole pulse.
+- After a request to a line whose held requests are being released,
+  m2s_req_ready stays low until that line's entry is freed, about two
+  cycles for each request held for it.
 
 Power
 -----

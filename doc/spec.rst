@@ -509,11 +509,12 @@ Resets
 The interface document, section "Reset effects", lists what each reset keeps.
 
 rst_core_n is the block reset. Its assertion clears every register of the
-core, mem and reg domains at once, and its release passes a two-flop
+core, mem and reg domains at once, and its release passes a three-flop
 synchronizer on clk_core. The divider counters and gate enables take a copy
-of it, the gate reset, which samples the synchronizer's first stage on
-clk_core. It asserts at a clk_core edge, so an enable never changes inside
-the gate's latch window, and it releases at the same edge as the core reset.
+of it, the gate reset, a register on clk_core that samples the
+synchronizer's second stage. It asserts at a clk_core edge, so an enable
+never changes inside the gate's latch window, and it releases at the same
+edge as the core reset. The first stage feeds the second alone.
 rst_mem_n and rst_reg_n pass two flops on their own domain clock on both
 edges and act as synchronous resets of that domain, together with the core
 reset. Only rst_core_n acts asynchronously, so every change that crosses
@@ -550,7 +551,7 @@ One cycle is enough for everything each reset must clear:
 - rst_core_n clears every register without a clock. Two periods cover the
   skew of the reset tree and the cells' minimum pulse width many times over,
   so the whole block is in reset together at one clean clk_core edge at
-  least. The release comes through the synchronizer two or three edges after
+  least. The release comes through the synchronizer three or four edges after
   the input rises, and the dividers restart in phase from that edge.
 - rst_mem_n clears the read data register, the decoders' pipeline registers
   and the drain output stage with its skid register at one clk_mem edge,
@@ -2284,17 +2285,21 @@ faults of the shared RTL, which every earlier revision of both parts has
   at a clk_core edge (see "Clocking and modes").
 
 The walker's compare of its next line against every entry is the only
-logic of any size that the mends add: synthesis gives 47,211 cells for
-revision 4 against 44,288 for revision 3, and 56,938 for bise_long_reach
+logic of any size that the mends add: synthesis gives 47,146 cells for
+revision 4 against 44,288 for revision 3, and 57,487 for bise_long_reach
 revision 2. Every other unit, the ID's part field, the outline, pins,
 macro places, grid and flow settings stay those of revision 3 and of
-bise_long_reach. The ID's revision field is 4 and 2.
+bise_long_reach, apart from revision 4's shift-stage hold margin of 10 ps
+(5 ps left one input 0.1 ps short after routing). The ID's revision field is
+4 and 2. The core reset synchronizer has three stages in both parts, so the
+release takes one core edge more from the pin.
 
 Each part is a copy of the released sources in the build folder, to which
 make applies revision 2's patches, the part's released patches and then its
 new ones (``parts/rev4/`` and ``parts/long_reach_rev2/``, RTL and bench),
 each without fuzz. The bench patches set the expected ID and BISnpInv's
-value and add one run for each of the first four faults. A zero-delay run
+value, add a test for each of the first four faults and two more for
+mutants of the mended logic that the first runs let survive. A zero-delay run
 cannot show the fifth, so ``make gate-enables`` checks that no input port
 reaches either divider gate enable through logic or through a register's
 asynchronous set or clear pin. It fails on revision 3's netlist with
@@ -2719,7 +2724,7 @@ Each part's bench is its earlier bench with one more patch
 package expects ID 0x0B15_E004 or 0x0B15_E482 and takes BISnpInv as 4'h2, so
 CTRL reads 00000022 after reset. Sign-off takes twelve runs at most, so a
 run may name several tests (``+test=release,hot_line``), which follow each
-other in one simulation, and the four new tests ride on two of the twelve:
+other in one simulation, and the new tests ride on two of the twelve:
 
 .. list-table::
    :header-rows: 1
@@ -2743,6 +2748,18 @@ other in one simulation, and the four new tests ride on two of the twelve:
        a new epoch while the last one's releases still drain, and a fourth
        puts random traffic on a few hot lines, where each retired line's
        entry must be freed within 128 cycles (192 in the derivative).
+   * - region_reuse, in the release run
+     - An epoch over CT_DEPTH owned lines holds every answer back, so that
+       line e sits in table entry e, and once every line has retired and
+       every entry is freed a second START walks the same region: each line
+       must be read within 200 cycles of the one before, and the epoch must
+       close. A stale entry taken for a valid one stops the walk there.
+   * - empty_retire, in the release run
+     - A region of CT_DEPTH lines in which lines 1 and 2 of every four have
+       no owner and the others hold their answers back, with the snoop filter
+       at 40 cycles so that each line gets a request while under
+       back-invalidate: every held request must leave after its own line
+       retires and within 32 cycles of it.
    * - reg_reset_window, in the registers run
      - rst_reg_n falls between edges and stays low, a CTRL write of
        000000C3 is presented and held until reg_ack, rst_core_n is low for 2
