@@ -13,6 +13,14 @@ extract_parasitics -for_timing -ext_model_file $rc_rules
 read_constraints
 set_propagated_clock [all_clocks]
 
+# SLEW TARGET
+# On revision 4's layout sign-off read 323.8 ps of slew at three log-input flops that this extraction put
+# under the 320 ps limit, so that part's repair aims at 300 ps.
+set eco_slew_targets {bise_rev4 300}
+if {[dict exists $eco_slew_targets $limits_name]} {
+  set_max_transition [dict get $eco_slew_targets $limits_name] [current_design]
+}
+
 # FILLERS OUT
 # New and resized cells need the free sites that the fillers hold.
 remove_fillers
