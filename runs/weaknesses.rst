@@ -4,6 +4,42 @@ Known weaknesses
 The open items of every part and revision, with the run that shows each.
 The README lists the main ones.
 
+bise revision 4 and bise_long_reach revision 2
+----------------------------------------------
+
+- The synthesized cells and macros fill 53.9 % (bise) and 54.4 %
+  (bise_long_reach) of the core at the start, over the specification's
+  53 %. Each part keeps its released outline and pins so that it drops in,
+  and the walker's compare of its next line with every conflict-table entry
+  has no room in it (``signoff/pending``, starting-utilization).
+- bise_long_reach revision 2's final layout has clk_core insertion 354.5 ps
+  at SS, over the 350 ps target, and its idle clock network draws
+  3.03 / 3.79 mW, over release 3.0's 2.93 / 3.67 mW, which it must stay
+  below (``signoff/pending``, lr2-layout). Its shift-mode hold at FF is
+  +0.5 ps, under the +5.0 ps that the derivative keeps; revision 4 needed
+  the shift stage's 10 ps margin for the same input class, and the
+  derivative's layout was not run again with it (rev4_01).
+- The 1 GHz configurations of both new parts have no whole sign-off run on
+  the final layouts (``signoff/pending``, signoff-1ghz).
+- The limits files of the four configurations are the project's copies of
+  revision 3's and bise_long_reach's, not locked ones (``signoff/pending``,
+  unlocked-limits).
+- The divider gate fault is checked only by structure (``make
+  gate-enables``): no simulation with delays puts the reset inside the
+  latch window, and the gate reset flop is a single synchronizer stage with
+  about one clk_core period to resolve before the latch closes (faults_01).
+- A request to a retired line closes the input for about two cycles per
+  request held for it, so a hot line can stall m2s_req for up to about 70
+  cycles (bise) or 130 (bise_long_reach) after it retires.
+- The bench has no run that shows the drain domain's reset window; hot_line
+  passes a design that frees the entry anywhere up to 200 cycles after the
+  close; reg_reset_window tries one core-reset length and one hold per seed;
+  the never-low-twice check of m2s_req_ready skips the cycles after a request
+  to a retired line and needs 10 judged cycles where it needed 20
+  (faults_01).
+- The new tests ride on the registers and release runs, since sign-off
+  takes twelve runs at most, so a failure there names the chained run.
+
 bise revision 3 (release 4.0)
 -----------------------------
 
