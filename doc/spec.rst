@@ -2290,7 +2290,8 @@ revision 4 against 44,288 for revision 3, and 57,487 for bise_long_reach
 revision 2. Every other unit, the ID's part field, the outline, pins,
 macro places, grid and flow settings stay those of revision 3 and of
 bise_long_reach, apart from revision 4's shift-stage hold margin of 10 ps
-(5 ps left one input 0.1 ps short after routing). The ID's revision field is
+(5 ps left one input 0.1 ps short after routing) and its ECO stage's slew
+target of 300 ps (three flops read 323.8 ps in sign-off). The ID's revision field is
 4 and 2. The core reset synchronizer has three stages in both parts, so the
 release takes one core edge more from the pin.
 
