@@ -572,3 +572,30 @@ behind it.
      - 0
      - 1,734 (notch only)
      - 16,916 / 52.9 % (revision 3)
+   * - faults_01
+     - cea31a6, 5f247b5
+     - five faults of the shared RTL mended in revision 4 and bise_long_reach revision 2; each new test fails before the mend and passes after it; the gate-enable check fails on revision 3's netlist; three surviving mutants got tests
+     -
+     -
+     -
+     -
+     -
+     -
+   * - rev4_01
+     - 0ba9921 to 3aee711
+     - layouts of revision 4 and bise_long_reach revision 2 to the ECO stage; port buffer, shift-hold and slew fixes; bise_long_reach revision 2 misses clk_core insertion (354.5 ps) and its idle clock network, both parts the 53 % starting utilization
+     - +41.1 (flow, revision 4)
+     - 0
+     - +10.1 (flow, FF)
+     - 0
+     - 1,734 (notch only)
+     - 53.9 % / 54.4 % at the start
+   * - signoff_15
+     - 3aee711, 5f247b5
+     - record runs of bise_rev4 and bise_long_reach_rev2 at 800 MHz, still running at the end of this work (every ended check passes); bise_long_reach_rev2 at a98c193: all pass but four checks ended by its audit's time-out; the 1 GHz runs stopped before their end
+     - +199.0 (bise_long_reach_rev2)
+     - 0
+     - +0.5 (bise_long_reach_rev2, shift FF)
+     - 0
+     - 1,734 (notch only)
+     - 11,706 / 55.5 % (bise_long_reach_rev2)

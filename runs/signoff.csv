@@ -205,3 +205,27 @@ bise_rev3_1ghz,setup_slack_ns,0.071747
 bise_rev3_1ghz,synth_cells,44288
 bise_rev3_1ghz,timed_endpoints,55692
 bise_rev3_1ghz,wire_length_um,690923
+bise_long_reach_rev2,bench_bisnp_per_cycle,1
+bise_long_reach_rev2,bench_cycles,3413
+bise_long_reach_rev2,bench_drain_lines_per_mem_cycle,1
+bise_long_reach_rev2,bench_host16ns_bisnp_formula,1
+bise_long_reach_rev2,bench_host16ns_bisnp_per_cycle,1
+bise_long_reach_rev2,bench_host16ns_reply_cycles,13
+bise_long_reach_rev2,bench_host20ns_bisnp_formula,1
+bise_long_reach_rev2,bench_host20ns_bisnp_per_cycle,1
+bise_long_reach_rev2,bench_host20ns_reply_cycles,16
+bise_long_reach_rev2,bench_host32ns_bisnp_formula,1
+bise_long_reach_rev2,bench_host32ns_bisnp_per_cycle,1
+bise_long_reach_rev2,bench_host32ns_reply_cycles,26
+bise_long_reach_rev2,bench_host_reply_cycles,12
+bise_long_reach_rev2,bench_snoop_filter_cycles,3
+bise_long_reach_rev2,bench_writebacks_per_cycle,0.5
+bise_long_reach_rev2,cell_area_um2,11705.6
+bise_long_reach_rev2,core_area_um2,35172.4
+bise_long_reach_rev2,die_area_um2,35990.6
+bise_long_reach_rev2,hold_slack_ns,0.000463
+bise_long_reach_rev2,period_ns,1.25
+bise_long_reach_rev2,power_mw,58.9067
+bise_long_reach_rev2,setup_slack_ns,0.198974
+bise_long_reach_rev2,synth_cells,57487
+bise_long_reach_rev2,wire_length_um,795396
