@@ -343,19 +343,15 @@ A domain leaves reset when both its own reset and rst_core_n have been
 released. For rst_mem_n or rst_reg_n and the end edge of rst_core_n, the
 first edge of drain_clk and reg_clk:
 
-- released before rst_core_n rises, and so sampled high on clk_core no
-  later than rst_core_n is, the domain leaves reset with the core, at the
-  end edge;
-- still low when rst_core_n rises, the domain stays in reset until its own
-  release has passed its two synchronizer flops. It leaves reset at the third
-  edge of drain_clk or reg_clk that samples its reset high, the end edge
-  being the first that can, as after that reset alone;
-- released after rst_core_n rises, the domain leaves reset at the third
-  edge of drain_clk or reg_clk after its release, as after that reset alone.
+- released no later than the first clk_core edge that samples rst_core_n
+  high, the domain leaves reset with the core, at the end edge;
+- released after that edge, the domain stays in reset until its own release
+  has passed its two synchronizer flops. It leaves reset at the third edge
+  of drain_clk or reg_clk after its release, the end edge being the first
+  that can sample it, as after that reset alone.
 
-A release less than one clk_core cycle before rst_core_n's can end either
-way. No register request or drain transfer is taken while a domain is in
-reset.
+A release close to that edge can end either way. No register request or
+drain transfer is taken while a domain is in reset.
 
 We recommend asserting rst_core_n together with the resets of the link
 layer, the home agent and the snoop filter, or with the CXL port quiesced,
