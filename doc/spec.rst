@@ -2317,8 +2317,8 @@ rst_core_n and scan_mode, and runs on the synthesized netlist in CI and on
 the final one in ``make signoff``.
 
 The sign-off configurations are ``bise_rev4`` and ``bise_long_reach_rev2``
-with their 1 GHz twins. Their limits files are the project's copies of
-revision 3's and bise_long_reach's limits, which are not locked yet.
+with their 1 GHz twins. Their locked limits files equal revision 3's and
+bise_long_reach's.
 
 Verification plan
 -----------------

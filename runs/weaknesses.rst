@@ -22,9 +22,6 @@ bise revision 4 and bise_long_reach revision 2
 - Revision 4's hold at FF rests on the ECO's hold margin of 11.5 ps, set
   from the 3.5 ps by which sign-off read one path worse than the flow's
   extraction; the cause of that difference was not traced (rev4_02).
-- The limits files of the four configurations are the project's copies of
-  revision 3's and bise_long_reach's, not locked ones (``signoff/pending``,
-  unlocked-limits).
 - The divider gate fault is checked only by structure (``make
   gate-enables``): no simulation with delays puts the reset inside the
   latch window, and the gate reset flop is a single synchronizer stage with

@@ -68,7 +68,7 @@ reason = "the layout flow swaps flops for scan flops and stitches the chains aft
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "block reset pin, asserted asynchronously and released through its two-flop reset synchronizer on the root clock"
+reason = "block reset pin, asserted asynchronously and released through its three-flop reset synchronizer on the root clock"
 
 [[crossing]]
 scheme = "synchroniser"
