@@ -2585,8 +2585,9 @@ each run adds to that.
        Writes to ID, EPOCH, STATUS and the counters are ignored apart from W1C
        on the sticky bits. An empty region closes at once. START during an open
        epoch is ignored and sets START_IGNORED, and region writes during an
-       epoch wait for the next one. A new SNP_OPCODE applies to the following
-       BISnp, and 24 accesses run back to back. Last, six accesses raised as
+       epoch wait for the next one. A new SNP_OPCODE, written between
+       epochs, applies to every BISnp queued after the write's ack, and 24
+       accesses run back to back. Last, six accesses raised as
        rst_reg_n falls for 2 or 3 clk_reg cycles are dropped and presented
        again in the last cycle of the reset, the first after it or the
        second. Writes of REGION_LINES, REGION_BASE_LO and ECC_INJECT must
