@@ -106,6 +106,23 @@ From each run's report (``report.json``), slack in ps:
      - 61,940
      - 69,787
      - 69,787
+   * - BISnp per cycle, hosts of 16 / 20 / 32 ns (formula)
+     - 1.000 / 1.000 / -
+     - 1.000 / 0.943 (0.941) / -
+     - 1.000 / 1.000 / 1.000
+     - 1.000 / 1.000 / 1.000
+   * - misses timed on ha_req (fourth core cycle), none late
+     - 5,494
+     - 5,461
+     - 6,184
+     - 6,197
+
+The rates are the runs' ``bench_host*`` figures. The misses are the sum of
+"misses timed" over the last note of each of the twelve bench runs'
+logs (``bench/run.*.log`` in each run's folder): the misses to which the
+bench finds the interface's latency rule applies (ha_req_ready high from
+24 edges before the transfer to the fourth core cycle after it), each
+asserted on ha_req from that cycle.
 
 The worst hold at FF of revision 4 is now an RwD input into a log-input
 flop (func) and a log stage flop into a spare flop's scan input (shift);
