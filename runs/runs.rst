@@ -617,3 +617,12 @@ behind it.
      - 0
      - 1,734 (notch only)
      - 9,737 / 53.8 % (bise_rev4)
+   * - signoff_17
+     - 3b6202e
+     - whole sign-off of all four configurations with their limits locked, record check against signoff_16's figures: all four pass (bise_rev4's first try failed the rebuilt check, run without the hand-off views)
+     - +181.8 (bise_rev4), +199.0 (bise_long_reach_rev2)
+     - 0
+     - +7.9 (bise_rev4, FF), +8.8 (bise_long_reach_rev2, FF)
+     - 0
+     - 1,734 (notch only)
+     - 9,737 / 53.8 % (bise_rev4)
