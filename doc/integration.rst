@@ -657,10 +657,10 @@ What the neighbours see:
 - ID 0x0B15_E004 and 0x0B15_E482.
 - CTRL reads 0x0000_0022 after reset, so the first epoch snoops with
   BISnpInv unless software writes another opcode.
-- A drain or register reset still low when rst_core_n is released keeps
-  its domain in reset until its own release has passed its synchronizer
-  (see "Resets"), and after rst_core_n falls each forwarded clock may give
-  one more whole pulse.
+- A drain or register reset released after the first clk_core edge that
+  samples rst_core_n high keeps its domain in reset until its own release
+  has passed its synchronizer (see "Resets"), and after rst_core_n falls
+  each forwarded clock may give one more whole pulse.
 - After a request to a line whose held requests are being released,
   m2s_req_ready stays low until that line's entry is freed, about two
   cycles for each request held for it.

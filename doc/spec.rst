@@ -521,12 +521,14 @@ reset. Only rst_core_n acts asynchronously, so every change that crosses
 between domains is a timed synchronous path.
 
 The domain clocks stop during a core reset, so each domain reset pin is also
-sampled by two flops on clk_core. At the core reset's release, a bypass flop
-of each domain takes that sample: a domain whose reset was seen released
-leaves reset with the core, and its bypass holds it out of reset until its
-own synchronizer, which the core reset clears, shows the release. A domain
-whose reset was still low stays in reset until its own synchronizer shows the
-release. The integration notes, section "Resets", give the edges.
+sampled by two flops on clk_core. A bypass flop of each domain takes that
+sample while the core reset holds, so the sample that decides is the one
+taken at the first clk_core edge that samples rst_core_n high. A domain
+whose reset was seen released there leaves reset with the core, and its
+bypass holds it out of reset until its own synchronizer, which the core
+reset clears, shows the release. A domain whose reset was still low there
+stays in reset until its own synchronizer shows the release. The
+integration notes, section "Resets", give the edges.
 
 A domain counts as in reset from the first edge of its clock at which its
 registers are cleared until the edge at which they are released. In that time
@@ -2277,8 +2279,8 @@ faults of the shared RTL, which every earlier revision of both parts has
   as soon as no entry of the last epoch holds that line, where it waited for
   the whole table to empty before the first line of an epoch.
 - The drain and register domains sample their reset pins on clk_core as
-  well, and a domain whose reset is still low at the core reset's release
-  stays in reset (see "Resets").
+  well, and a domain whose reset is released after the first clk_core edge
+  that samples rst_core_n high stays in reset (see "Resets").
 - A register request sampled while the register domain is in reset is
   cleared, so the take at the end edge never acts on it.
 - The divider counters and gate enables take the gate reset, which asserts
@@ -2784,11 +2786,15 @@ other in one simulation, and the new tests ride on two of the twelve:
        reg_clk edges after the release: the read returns 0. The same with a
        START write replaced by a read of EPOCH leaves EPOCH unchanged.
 
-The monitors follow the mended rules: a domain reset still low at the end
-of rst_core_n keeps its domain in reset until its own release has passed
-the synchronizer, the model keeps the record of a line of the last epoch
-whose held requests still leave, and the check that m2s_req_ready is never
-low in two cycles running while releases wait skips the cycles after a
+The monitors follow the mended rules, with one simplification. They decide a
+domain's reset at the end edge of rst_core_n, the first drain_clk or reg_clk
+edge: a domain reset still low there keeps its domain in reset until its own
+release has passed the synchronizer. A release between the first clk_core
+edge that samples rst_core_n high and the end edge, after which the domain
+stays in reset, counts for them as one before it, so no monitor checks the
+reset that follows it. The model keeps the record of a line of the last
+epoch whose held requests still leave, and the check that m2s_req_ready is
+never low in two cycles running while releases wait skips the cycles after a
 request to a retired line, until its entry is freed. The release run judges
 at least 10 such cycles where it judged 20. Each new test fails on the
 sources of revision 3 and bise_long_reach revision 1 for its own fault, and

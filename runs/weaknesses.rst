@@ -35,6 +35,12 @@ bise revision 4 and bise_long_reach revision 2
   the never-low-twice check of m2s_req_ready skips the cycles after a request
   to a retired line and needs 10 judged cycles where it needed 20
   (faults_01).
+- The monitors decide a domain's reset at the end edge of rst_core_n,
+  where the block decides at the first clk_core edge that samples
+  rst_core_n high. A drain or register reset released between the two
+  keeps its domain in reset, and no monitor checks that reset: they take
+  the release as one before the end edge (*Burgasa-BISE specification*,
+  "Bench of revision 4 and bise_long_reach revision 2").
 - The new tests ride on the registers and release runs, since sign-off
   takes twelve runs at most, so a failure there names the chained run.
 
