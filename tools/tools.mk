@@ -41,3 +41,17 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256 $(SYN_NETLIST)
 	tools/eqcheck.sh $(TOP) $(EQ_NETLIST) $(EQ_DIR) $(SYN_DIR)/libraries.txt $(RTL_LIST) "$(CT_DEPTH)" \
 	    "$(EQ_STAGES)" $(EQ_WALL) $(THREADS) $(EQ_GOLDEN_X)
 	touch $@
+
+# THE ROUTER'S NOTCH MARKERS
+# The smallest case of the 'tool:' row route-notch-markers, run again with the installed router: it prints
+# the router's notch line and each marker's kind and port. Not a check: README.rst says what it showed.
+NOTCH_DIR ?= $(BUILD)/notch_case
+
+.PHONY: notch-case
+notch-case:
+	rm -rf $(NOTCH_DIR) && mkdir -p $(NOTCH_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) NOTCH_DIR=$(NOTCH_DIR) $(PNR_EXE) -no_init -exit tools/notch_case.tcl \
+	    > $(NOTCH_DIR)/route.log 2>&1 || { tail -20 $(NOTCH_DIR)/route.log; exit 1; }
+	$(PNR_EXE) -version
+	grep -E "DRT-99(50|10)" $(NOTCH_DIR)/route.log
+	awk '/^violation type:/ { kind = $$3 } /srcs:/ { print kind, $$2 }' $(NOTCH_DIR)/markers.rpt | sort | uniq -c
