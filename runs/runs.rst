@@ -626,3 +626,12 @@ behind it.
      - 0
      - 1,734 (notch only)
      - 9,737 / 53.8 % (bise_rev4)
+   * - signoff_18
+     - ae2ba2d
+     - whole sign-off of all four configurations after the reset documents and the bench patches' monitor comments changed, record check against signoff_16's figures: all four pass
+     - +181.8 (bise_rev4), +199.0 (bise_long_reach_rev2)
+     - 0
+     - +7.9 (bise_rev4, FF), +8.8 (bise_long_reach_rev2, FF)
+     - 0
+     - 1,734 (notch only)
+     - 9,737 / 53.8 % (bise_rev4)
